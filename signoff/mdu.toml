@@ -1,0 +1,45 @@
+# ==============================================================================
+# mdu.toml : sign-off configuration of the MDU block
+# ==============================================================================
+
+include = "signoff/mdu.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/mdu/1_synth.v"
+odb   = "build/mdu/6_final.odb"
+gds   = "build/mdu/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/mdu_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/mdu_shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.sv"]
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.sv"]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops are swapped in and the chains stitched after placement"
