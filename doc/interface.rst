@@ -111,15 +111,15 @@ Input budget 500 ps, ``st_ready`` output budget 560 ps. South edge.
 Each of the two result ports carries the signals below (``fwd0_`` shown).
 ``fwd0_`` returns the results of ``ld0_`` and ``fwd1_`` those of ``ld1_``.
 
-=============== === ===== ================================================
-Port            Dir Width Meaning
-=============== === ===== ================================================
-``fwd0_valid``  out 1     a load result
-``fwd0_age``    out 8     age of the load
-``fwd0_data``   out 64    forwarded bytes in their lanes, other bytes zero
-``fwd0_hit``    out 1     every byte of the load comes from older stores
-``fwd0_partial``out 1     older stores overlap the load, but no hit
-=============== === ===== ================================================
+================ === ===== ================================================
+Port             Dir Width Meaning
+================ === ===== ================================================
+``fwd0_valid``   out 1     a load result
+``fwd0_age``     out 8     age of the load
+``fwd0_data``    out 64    forwarded bytes in their lanes, other bytes zero
+``fwd0_hit``     out 1     every byte of the load comes from older stores
+``fwd0_partial`` out 1     older stores overlap the load, but no hit
+================ === ===== ================================================
 
 Output budget 560 ps. South edge.
 

@@ -1,0 +1,168 @@
+.. ============================================================================
+.. design_review.rst : faults found in the block specification and their fixes
+.. ============================================================================
+
+============================
+Norite-MDU design review
+============================
+
+1 Review
+========
+
+The block specification was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the specification.
+They worked concrete cases through it cycle by cycle, recomputed its budgets,
+and reported only faults that they could show with a failing case. Thirteen
+faults were shown, and the specification was fixed for each. Later work that
+changes the architecture gets the same review, and its faults are added to
+the table below with the next number.
+
+The reviewers also worked through the following and found them sound: the
+macro sizes, orientations and pin edges, the outline at about 45% utilization,
+the estimate of about 46,000 placed cells, the pin counts per edge against the
+pin layers and pitches, the logic depth of cycles 1 and 2 in LVT, the scan
+flip-flops and test-enabled clock gates in both RVT and LVT, the four ports of
+the store data buffer, and the reuse of a store buffer entry after its drain.
+
+2 Faults
+========
+
+The faults, their fixes and the test or run that covers each are listed below.
+The names of the directed cases follow the row numbers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 28 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - A committed store is held by ``drn_ready`` low while the core runs
+       on, and its age leaves the 127-age window. A later load of the same
+       bytes then sees it as younger and takes stale cache data, and a drain
+       or squash by age loses or removes it.
+     - high
+     - Each store address buffer entry has a committed flag. A committed
+       entry is older than every load, is never squashed and drains on the
+       flag.
+     - Directed case R1 in the testbench's directed run: commit a store,
+       hold ``drn_ready`` low while 140 loads commit, then load the same
+       bytes. Expect ``hit`` with the store's data and one drain of it.
+   * - R2
+     - A store at ``st_`` and a younger overlapping bypass load at ``ld0_``
+       in the same cycle. The load check forwards the store correctly, but
+       the store check also flushes the load, every time the pair meets.
+     - high
+     - The store check compares only loads already in the load queue.
+     - Directed case R2: the store, its data and an overlapping younger
+       bypass load in one cycle. Expect ``fwd0_hit`` with the store's bytes
+       and no flush.
+   * - R3
+     - Loads of the flushed range reach ``ld*_`` in cycles 2 and 3 of the
+       store check, after the removal. They stay in the load queue after the
+       core has returned their credits, so the queue overflows and the stale
+       entries raise false flushes.
+     - high
+     - The MDU removes the flushed range from the load queue, its pipelines
+       and ``ld*_`` up to the flush cycle. The core issues none of the range
+       from cycle 4.
+     - Directed case R3: issue loads of the flushed range in cycles 2 and 3,
+       then use every credit. An assertion compares the queue occupancy with
+       the testbench's credit count.
+   * - R4
+     - A squash in cycle 3 of a store check cannot cancel a flush already on
+       ``flush_``. The 625 ps ``cmt_`` budget and the 680 ps flush budget
+       need 1,305 ps, more than the 1,210 ps that the period leaves after
+       uncertainty.
+     - high
+     - ``cmt_`` is registered. A squash in cycle 1 cancels the flush, a later
+       one does not, and the core ignores a flush at or younger than a squash
+       that it sent in the same or the previous cycle.
+     - Directed case R4: a squash in each of cycles 1, 2 and 3 of a violating
+       store check, with assertions on ``flush_valid``.
+   * - R5
+     - The core commits a store and a younger bypass load in cycle 2 of the
+       store check, and the flush in cycle 3 then names a committed load.
+     - medium
+     - Interface rule: a store commits no earlier than the cycle after cycle
+       3 of its store check.
+     - The testbench's assertion on the rule in every run, and directed case
+       R5 at the earliest legal commit.
+   * - R6
+     - ``pred_wait`` names a store that a squash removed, whose age the new
+       path then reuses, or a store that resolved during the lookup.
+     - medium
+     - Last-store entries are cleared on a squash, and also against the store
+       at ``st_`` during the lookup. ``pred_wait`` may name a store that
+       reached ``st_`` in the same or the previous cycle.
+     - Directed case R6: a dispatched store, a squash, then a load in the
+       same set, and loads dispatched one and two cycles before their store
+       resolves.
+   * - R7
+     - A reset of one domain alone leaves the AHB registers and the core's
+       configuration apart, breaks the toggle pairing of the handshake, and
+       can hang a counter read for the whole core reset.
+     - medium
+     - The ``hclk`` side sends every register again after either reset. A
+       waiting transfer ends with ERROR when the core reset is seen, and no
+       new request starts until the acknowledge reads idle.
+     - Reset case R7 in the testbench's reset run: ``rst_n`` alone after one
+       and after two writes, with a counter read one ``hclk`` cycle before
+       the reset, then ``hresetn`` alone. Read back and compare with the
+       predictor's behaviour.
+   * - R8
+     - Entries behind clock gates see no clock edge during reset, so their
+       synchronous reset never loads, and valid bits and counters stay
+       unknown.
+     - medium
+     - The clock-gate wrapper opens the gate while its domain's reset is
+       asserted.
+     - The four-state reset simulation (Icarus) with no traffic during
+       reset, and reset case R8 in the testbench's reset run: ``rst_n``
+       alone with the buffers half full.
+   * - R9
+     - The cycle budgets were the period less the port delay, which
+       overstated the logic time by 40 to 226 ps.
+     - medium
+     - The budgets now subtract uncertainty, port driver, flip-flop and SRAM
+       figures with their derates (610, 560, 440 and 520 ps).
+     - Timing at SS after placement, and setup at SS in sign-off, from
+       ``ld*_addr``, ``st_addr`` and ``disp_pc*`` to the cycle-1 registers
+       and SRAM pins, and from the result registers to ``fwd*_``, ``flush_``
+       and ``pred_``.
+   * - R10
+     - Adding 2.5 mW and 3 mW on top of the macro Liberty's own 2.28 mW
+       counts the macro power twice, 40 mW instead of 22 mW.
+     - medium
+     - The limits add only 0.22 mW and 0.72 mW, and the SRAM clocks run
+       freely.
+     - The first full power run in sign-off shows about 22 mW of macro
+       power.
+   * - R11
+     - A loop-carried store-to-load dependence across a taken branch puts the
+       store and the load in one bank. Slot 1 loses its lookup, and the load
+       is flushed in every iteration.
+     - low
+     - A slot-1 load that loses its lookup waits for slot 0 when slot 0 is a
+       store.
+     - A loop in the testbench's sustained workload, counting flushes per
+       iteration after training.
+   * - R12
+     - The AHB prefix ``h`` also matches ``hclk`` and ``hresetn``.
+     - low
+     - The limits list the AHB-Lite ports by name.
+     - The early sign-off check in CI lists no budget item for ``hclk``.
+   * - R13
+     - The floorplan sketch placed the load queue in the north-east and the
+       text placed it at the south edge, which put the store check's long
+       wire in different cycles.
+     - low
+     - The load queue sits at the south edge, and cycle 2 carries the select
+       result to the flush register in the north.
+     - The CI floorplan check holds the unit regions to the specification.
+
+No fault has been shown since the review. Rows R14 onward are added only for
+faults that a run or a review shows, each with its failing case.
