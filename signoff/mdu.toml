@@ -43,3 +43,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in and the chains stitched after placement"
+
+# ------------------------------------------------------------------------------
+# Goals
+# ------------------------------------------------------------------------------
+
+# The SoC grid and the block share the 3% static drop, so the block takes half
+[[goal]]
+figure = "ir_drop_pct"
+max    = 1.5
