@@ -367,9 +367,16 @@ the event counter 6 counts it. A dispatched store with a valid store-set entry
 writes ``{1, disp_age}`` to its set's last-store table entry at the end of its
 cycle 2. An entry is cleared when its store reaches ``st_``, and when a squash
 removes its store. ``pred_wait`` may name a store that reached ``st_`` in cycle 2
-or 3 of the lookup, so the core checks the named store's state by age. No
-prediction is made (``pred_wait`` low) while ``PRED_EN`` is clear or a sweep
-runs.
+or 3 of the lookup, so the core checks the named store's state by age.
+``pred_store_age0`` and ``pred_store_age1`` are zero when the matching
+``pred_wait`` bit is low.
+
+A lookup is made only while ``PRED_EN`` is set and no sweep runs in its cycle 1.
+Otherwise ``pred_wait`` is low, the slot-1 conflict is not counted, and a store
+of the group writes no last-store table entry. Two loads of one set can both
+wait for the same store. The last-store table keeps one store for each set, so a
+load does not wait for an older store of its set once a younger one has been
+dispatched.
 
 8.3 Training
 ------------
@@ -380,19 +387,50 @@ The violation table word of the load's PC gets the load and store PCs with a
 2-bit saturating confidence count, and the store-set entries of both PCs are
 set. When neither has a valid entry, both get a new set from a rolling 5-bit
 counter. When one has, the other joins its set. When both have, both take the
-smaller set number. Training is a read-modify-write that uses bank cycles in
-which dispatch does not use the bank. Violations wait in a short queue, and one
-that finds the queue full is dropped and counted by event counter 7. Training
-is off while ``TRAIN_EN`` is clear.
+smaller set number, and both entries are written as valid. The set counter
+clears on a core reset and advances once for each new set.
+
+Training is a read-modify-write that uses bank cycles in which dispatch does not
+use the bank. It takes at least six cycles for one violation, or four when both
+PCs lie in one store-set word, and the store-set entries are written from four
+cycles after the flush. Violations wait in a queue of four, and one that finds
+the queue full is dropped and counted by event counter 7. While ``TRAIN_EN`` is
+clear, new violations are ignored and not counted, and queued ones are still
+trained. Note that dispatch that uses a bank in every cycle holds training off
+for that bank, so the queue then fills and violations are dropped.
+
+The violation table word has the layout below. Bits not listed are zero.
+
+======= ============== ==================================================
+Bits    Field          Meaning
+======= ============== ==================================================
+11:0    load PC        PC hash of the violating load
+27:16   store PC       PC hash of the store it ran ahead of
+29:28   confidence     2-bit saturating count
+31      valid          the word holds a pair
+======= ============== ==================================================
+
+A violation of the pair already in the word raises its confidence, up to 3. A
+different pair replaces the word when the word is invalid or its confidence is
+zero, and then starts at confidence zero. Otherwise the confidence falls by one
+and the old pair stays. The confidence does not gate predictions.
 
 8.4 Clear sweep
 ---------------
 
-While ``CLEAR_EN`` is set, a sweep starts each time ``CLEAR_INTERVAL`` core
-cycles have passed since the end of the last sweep. A sweep writes zero to every
-word of the four store-set banks in 256 cycles. During a sweep, lookups give no
-prediction and training waits. After a core reset, a sweep clears both the
-store-set table and the violation table.
+A sweep starts after ``CLEAR_INTERVAL`` consecutive cycles with ``CLEAR_EN`` set
+and no sweep, so sweeps repeat every interval plus 256 cycles. The count
+restarts after each sweep and while ``CLEAR_EN`` is clear, and a smaller
+interval written during a count takes effect at once. An interval of zero gives
+sweeps back to back. A sweep writes zero to every word of the four store-set
+banks in 256 cycles and clears the last-store table. During a sweep, lookups
+give no prediction and training waits. A store-set update that a sweep
+interrupts starts again after it. Periodic sweeps leave the violation table
+alone.
+
+After a core reset, a sweep clears both tables. It runs in the 256 cycles from
+the first cycle after the reset ends, and clears the violation table in the
+first 128 of them.
 
 9 Control port
 ==============
@@ -434,18 +472,37 @@ taken during the read.
 9.2 Transfers
 -------------
 
+Transfers follow AHB-Lite with these limits: ``haddr[1:0]`` is ignored, a SEQ
+transfer is taken as NONSEQ, IDLE and BUSY transfers are ignored, writes to
+read-only registers are ignored with an OKAY response, and unused bits read as
+zero. An ERROR response takes two cycles, the first with ``hreadyout`` low.
+
 ``STATUS``, ``TABLE_INDEX`` and ``TABLE_DATA_HI`` are read and written on the
 ``hclk`` side with no wait state. Writes of ``CTRL`` and ``CLEAR_INTERVAL`` and
 reads of ``TABLE_DATA_LO`` and the counters are core-side transfers. They hold
 ``hreadyout`` low until the core side has answered through a request and
-acknowledge handshake with two-stage synchronizers. A core-side write ends
-when the new configuration is in effect in the core. Reads of ``CTRL`` and
+acknowledge handshake with two-stage synchronizers. An isolated core-side
+transfer takes about four wait states, and more after a reset, because the
+configuration is sent again first. The number of wait states is not fixed, and
+the bench must not depend on it. A core-side write ends when the new
+configuration is in effect in the core, and it reaches the ``hclk``-side
+register only then, so a write that ends with ERROR changes nothing. Every
+request carries the whole configuration. Reads of ``CTRL`` and
 ``CLEAR_INTERVAL`` return the ``hclk``-side copy with no wait state.
+``TABLE_DATA_HI`` changes only when a ``TABLE_DATA_LO`` read ends with OKAY.
+
+An event is counted when ``COUNT_EN`` is set in the core cycle after the event.
+The counters keep counting through a fabric reset. A counter read returns a
+snapshot taken a few core cycles after the request reaches the core.
 
 While the core domain is in reset, a core-side transfer ends with an ERROR
 response. A core-side transfer that is waiting when the core reset is seen on
 the ``hclk`` side also ends with ERROR, its request is withdrawn, and no new
-request starts until the acknowledge reads low.
+request starts until the acknowledge reads low. A core reset shorter than the ``hclk`` side can see is
+still found, because the core side re-arms after its reset and reports that it
+has lost its configuration, and the ``hclk`` side then withdraws its request
+and resends. ``STATUS`` bit 0 follows the core reset through the synchronizer,
+and bit 1 is set from a reset until the resend has been acknowledged.
 
 10 Clocks, resets and modes
 ===========================
