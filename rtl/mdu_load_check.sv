@@ -1,0 +1,135 @@
+// ============================================================================
+// mdu_load_check.sv : forwarding pipeline of one load port
+// ============================================================================
+
+module mdu_load_check #(
+    parameter int ENTRIES = 32
+) (
+    input  logic                    clk,
+    input  logic                    rst_n,
+
+    // Cycle 1: load port and store buffer search
+    input  logic                    ld_valid,
+    input  logic [7:0]              ld_mask,
+    input  logic [7:0]              ld_age,
+    input  logic                    ld_bypass,
+    input  logic [ENTRIES-1:0]      match,
+    output logic                    dropped,
+
+    // Flush register and the flush being selected
+    input  logic                    flush_valid,
+    input  logic [7:0]              flush_age,
+    input  logic                    violation_found,
+    input  logic [7:0]              violation_age,
+
+    // Cycle 2: store buffer state and byte merge
+    input  logic [ENTRIES-1:0][7:0] entry_mask,
+    input  logic [ENTRIES-1:0]      entry_data_present,
+    input  logic [ENTRIES-1:0]      entry_removed,
+    input  logic [ENTRIES-1:0]      below_tail,
+    output logic [7:0][ENTRIES-1:0] byte_select,
+    input  logic [63:0]             merged_data,
+
+    // Cycle 3: result port
+    output logic                    fwd_valid,
+    output logic [7:0]              fwd_age,
+    output logic [63:0]             fwd_data,
+    output logic                    fwd_hit,
+    output logic                    fwd_partial
+);
+
+    function automatic logic at_or_younger(input logic [7:0] age, input logic [7:0] reference);
+        logic [7:0] difference;
+        difference = age - reference;
+        return difference < 8'h80;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Cycle 1
+    // ------------------------------------------------------------------------
+
+    logic                 search_valid;
+    logic [7:0]           search_mask;
+    logic [7:0]           search_age;
+    logic                 search_bypass;
+    logic [ENTRIES-1:0]   search_match;
+
+    // A bypass load of a flushed range at ld_ in the flush cycle is dropped
+    assign dropped = ld_valid & ld_bypass & flush_valid & at_or_younger(ld_age, flush_age);
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            search_valid <= 1'b0;
+        end else begin
+            search_valid <= ld_valid & ~dropped;
+        end
+    end
+
+    // An idle port registers an empty mask, so it selects no store
+    always_ff @(posedge clk) begin
+        search_mask   <= ld_mask & {8{ld_valid}};
+        search_age    <= ld_age;
+        search_bypass <= ld_bypass;
+        search_match  <= match;
+    end
+
+    // ------------------------------------------------------------------------
+    // Cycle 2: youngest older store per byte
+    // ------------------------------------------------------------------------
+
+    logic [7:0] supplied;
+    logic [7:0] data_ready;
+    logic       hit;
+    logic       partial;
+    logic       flushed;
+    logic [63:0] data;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+        logic [ENTRIES-1:0] candidate;
+
+        always_comb begin
+            for (int i = 0; i < ENTRIES; i++) begin
+                candidate[i] = search_match[i] & ~entry_removed[i] & entry_mask[i][lane] & search_mask[lane];
+            end
+        end
+
+        mdu_youngest_select #(
+            .ENTRIES (ENTRIES)
+        ) u_youngest_select (
+            .candidate  (candidate),
+            .below_tail (below_tail),
+            .select     (byte_select[lane])
+        );
+
+        assign supplied[lane]   = |candidate;
+        assign data_ready[lane] = |(byte_select[lane] & entry_data_present);
+        assign data[8*lane +: 8] = merged_data[8*lane +: 8] & {8{data_ready[lane]}};
+    end
+
+    assign hit     = (&(data_ready | ~search_mask)) & (|supplied);
+    assign partial = (|supplied) & ~hit;
+
+    // Results of a flushed range are suppressed here, both for the flush now
+    // out and for the one selected this cycle, so fwd_valid leaves a register.
+    assign flushed = search_bypass & ((flush_valid & at_or_younger(search_age, flush_age)) | (violation_found & at_or_younger(search_age, violation_age)));
+
+    // ------------------------------------------------------------------------
+    // Cycle 3
+    // ------------------------------------------------------------------------
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            fwd_valid <= 1'b0;
+        end else begin
+            fwd_valid <= search_valid & ~flushed;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        fwd_age     <= search_age;
+        fwd_data    <= data;
+        fwd_hit     <= hit;
+        fwd_partial <= partial;
+    end
+
+endmodule
