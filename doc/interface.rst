@@ -228,6 +228,11 @@ the load. With neither flag the load takes the cache's data. ``fwd*_data``
 holds each supplied byte whose store had its data in its lane, and zero in
 every other lane.
 
+``fwd*_age`` always shows the age that was at ``ld*_age`` two cycles earlier.
+When no load was at the port, ``fwd*_valid``, ``fwd*_hit``, ``fwd*_partial``
+and ``fwd*_data`` are zero. A load whose result a flush suppresses keeps its
+hit, partial and data values with ``fwd*_valid`` low.
+
 A load is written to the load queue at the end of its cycle 1, whether it comes
 from the bypass queue or not.
 
@@ -250,8 +255,12 @@ order and holds ``ENTRIES`` of them.
 
 ``st_ready`` is a register. A store may be offered in cycle *t* only when
 ``st_ready`` was high in cycle *t* - 1. ``st_ready`` is high in cycle *t* when
-at least two entries are free at the start of cycle *t*, so that the stores of
-cycles *t* and *t* + 1 both find an entry. It is low during a core reset.
+the buffer holds at most ``ENTRIES`` - 2 stores at the start of cycle *t*, so
+that the stores of cycles *t* and *t* + 1 both find an entry. A store counts
+until the end of its drain transfer, and an entry that a squash removed just
+after a new store was written counts until the head passes it. ``st_ready`` is
+low during a core reset and first rises in the third cycle in which ``rst_n``
+reads high.
 
 Store data arrives at ``sd_`` in program order, never before the store's
 address (the same cycle is allowed). It is written to the oldest store without
@@ -277,8 +286,7 @@ In cycle 2 the oldest violating load still in the queue is selected. Loads that
 a flush or squash has already removed by the end of cycle 2 are not candidates,
 and neither are loads that a squash at ``cmt_`` in cycle 1 of the check removes.
 ``flush_valid`` is high in cycle 3 with ``flush_age`` equal to the selected
-load's age. With no candidate, ``flush_valid`` is low and ``flush_age`` is
-undefined.
+load's age. With no candidate, ``flush_valid`` and ``flush_age`` are zero.
 
 6.3 What a flush removes
 ------------------------
@@ -554,7 +562,10 @@ The MDU relies on the rules below. The testbench checks each with an assertion.
   in program order and never before its address.
 - A store is offered only when ``st_ready`` was high in the cycle before.
 - The core counts load queue credits: a load takes one at issue and returns it
-  at commit, squash or flush, so a load is never issued into a full queue.
+  at commit, squash or flush, so a load is never issued into a full queue. A
+  credit returned by a commit or squash at ``cmt_`` in cycle *c* can be used at
+  ``ld*_`` from cycle *c* + 1, and one returned by a flush in cycle *F* from
+  cycle *F* + 1.
 - ``cmt_age`` never moves backwards, and a squash never removes a committed
   operation.
 - A store commits no earlier than the cycle after its store check's cycle 3,
@@ -564,7 +575,10 @@ The MDU relies on the rules below. The testbench checks each with an assertion.
 - The core samples ``flush_`` at the end of cycle 3 of the store check, and
   issues no load of the flushed range from cycle 4 until it re-issues them.
 - The core ignores a flush whose age is at or younger than a squash that it sent
-  in the same or the previous cycle, and returns each load's credit once.
+  in the same or the previous cycle, and returns each load's credit once. The
+  flush still drops the bypass loads of its range that the core sent at
+  ``ld*_`` in cycles *F* - 1 and *F*, which belong to the new path, so the core
+  re-issues those loads even when it ignores the flush.
 - The core sends no operation of a squashed range at any port from the cycle of
   the squash on.
 
