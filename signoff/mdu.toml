@@ -52,3 +52,12 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 [[goal]]
 figure = "ir_drop_pct"
 max    = 1.5
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["drn_addr[0]", "drn_addr[1]", "drn_addr[2]"]
+reason = "addresses name doublewords, so the three low address bits are zero"
