@@ -1,0 +1,181 @@
+# ============================================================================
+# Makefile : MDU block flow from RTL to GDS
+# ============================================================================
+
+SHELL      := /bin/bash
+BUILD_DIR  := build/mdu
+THREADS    := 8
+ENTRIES    := 32
+FLOW_HOME  ?= /opt/orfs/flow
+
+export BUILD_DIR THREADS ENTRIES FLOW_HOME
+
+STAMPS     := $(BUILD_DIR)/stamps
+LOGS       := $(BUILD_DIR)/logs
+REPORTS    := $(BUILD_DIR)/reports
+KIT        := $(FLOW_HOME)/platforms/asap7
+STAMP      := flow/stamp.sh
+CONFIG     := flow/config.tcl
+FLOW_SDC   := constraints/mdu_func.sdc
+PIN_ORDER  := $(wildcard constraints/*.pins)
+OPENROAD   := openroad -exit -no_init -threads $(THREADS)
+
+YOSYS_VERSION    := $(shell yosys -V 2>/dev/null)
+OPENROAD_VERSION := $(shell openroad -version 2>/dev/null)
+
+RTL := $(sort $(wildcard rtl/*.sv rtl/*.svh rtl/*.v))
+
+KIT_INPUTS := $(sort $(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(KIT)/lib/NLDM/asap7sc7p5t_$(group)_[LR]VT_*))) \
+              $(wildcard $(KIT)/lef/asap7_tech_*.lef $(KIT)/lef/asap7sc7p5t_28_[LR]_*.lef) \
+              $(wildcard $(KIT)/gds/asap7sc7p5t_28_[LR]_*.gds) \
+              $(foreach macro,fakeram7_256x32 fakeram7_128x64,$(KIT)/lef/$(macro).lef $(KIT)/lib/NLDM/$(macro).lib)
+
+# A failing step prints the end of its log
+run_logged = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
+
+slvt_report = SLVT_INPUT=$(1) openroad -exit -no_init scripts/slvt_report.tcl > $@ 2>&1 \
+              || { sed -n '/^SLVT report/,$$p' $@; exit 1; }; tail -n 1 $@
+
+.DELETE_ON_ERROR:
+.PHONY: all tech synth floorplan place cts route finish test test-slvt early early-synth signoff clean FORCE
+
+all: finish
+
+# ----------------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------------
+
+tech: $(BUILD_DIR)/tech/tech_vars.tcl
+
+$(STAMPS)/tech.inputs.sha: FORCE
+	@$(STAMP) $@ flow/tech.tcl $(KIT_INPUTS)
+
+$(BUILD_DIR)/tech/tech_vars.tcl: $(STAMPS)/tech.inputs.sha
+	@mkdir -p $(LOGS)
+	$(call run_logged,tclsh flow/tech.tcl,tech)
+	@tail -n 1 $(LOGS)/tech.log
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(REPORTS)/synth_slvt.txt
+
+$(STAMPS)/synth.inputs.sha: $(BUILD_DIR)/tech/tech_vars.tcl FORCE
+	@$(STAMP) $@ -s ENTRIES=$(ENTRIES) -s "$(YOSYS_VERSION)" -c $(CONFIG) Synthesis \
+	    -t flow/synth.tcl $(STAMPS)/tech.inputs.sha $(RTL)
+
+$(BUILD_DIR)/1_synth.v: $(STAMPS)/synth.inputs.sha
+	@mkdir -p $(LOGS)
+	$(call run_logged,yosys -c flow/synth.tcl,synth)
+	@sed -n 's/^ *Chip area for module .*: /synth: cell area (um2) /p' $(REPORTS)/synth_stat.txt
+
+$(REPORTS)/synth_slvt.txt: $(BUILD_DIR)/1_synth.v scripts/slvt_report.tcl
+	@$(call slvt_report,$<)
+
+# ----------------------------------------------------------------------------
+# Floorplan, power grid and scan
+# ----------------------------------------------------------------------------
+
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+
+$(STAMPS)/floorplan.inputs.sha: $(REPORTS)/synth_slvt.txt FORCE
+	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) "Power grid" \
+	    -t flow/floorplan.tcl $(FLOW_SDC) $(PIN_ORDER) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/1_synth.v
+
+$(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.inputs.sha
+	$(call run_logged,$(OPENROAD) flow/floorplan.tcl,floorplan)
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+place: $(BUILD_DIR)/3_place.odb
+
+$(STAMPS)/place.inputs.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
+	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) "Placement and scan" \
+	    -t flow/place.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $<
+
+$(BUILD_DIR)/3_place.odb: $(STAMPS)/place.inputs.sha
+	$(call run_logged,$(OPENROAD) flow/place.tcl,place)
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+cts: $(REPORTS)/cts_slvt.txt
+
+$(STAMPS)/cts.inputs.sha: $(BUILD_DIR)/3_place.odb FORCE
+	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) "Clock tree" \
+	    -t flow/cts.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $<
+
+$(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.inputs.sha
+	$(call run_logged,$(OPENROAD) flow/cts.tcl,cts)
+
+$(REPORTS)/cts_slvt.txt: $(BUILD_DIR)/4_cts.odb scripts/slvt_report.tcl
+	@$(call slvt_report,$<)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+route: $(REPORTS)/route_slvt.txt
+
+$(STAMPS)/route.inputs.sha: $(REPORTS)/cts_slvt.txt FORCE
+	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) Routing \
+	    -t flow/route.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/5_route.odb: $(STAMPS)/route.inputs.sha
+	$(call run_logged,$(OPENROAD) flow/route.tcl,route)
+
+$(REPORTS)/route_slvt.txt: $(BUILD_DIR)/5_route.odb scripts/slvt_report.tcl
+	@$(call slvt_report,$<)
+
+# ----------------------------------------------------------------------------
+# Finish and GDS
+# ----------------------------------------------------------------------------
+
+finish: $(REPORTS)/final_slvt.txt
+
+$(STAMPS)/finish.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
+	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" \
+	    $(CONFIG) -t flow/finish.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.inputs.sha
+	$(call run_logged,$(OPENROAD) flow/finish.tcl,finish)
+
+$(REPORTS)/final_slvt.txt: $(BUILD_DIR)/6_final.odb scripts/slvt_report.tcl
+	@$(call slvt_report,$<)
+
+# ----------------------------------------------------------------------------
+# Tests and sign-off
+# ----------------------------------------------------------------------------
+
+test: test-slvt
+
+# The case holds one SLVT instance, so the report must fail on it and count it
+test-slvt: $(REPORTS)/synth_slvt.txt
+	@SLVT_INPUT=tests/cases/slvt_one.v SLVT_TOP=slvt_one openroad -exit -no_init scripts/slvt_report.tcl \
+	    > $(LOGS)/test_slvt_case.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -qx 'SLVT instances: 1, FAIL' $(LOGS)/test_slvt_case.log; then \
+	    echo "test-slvt: FAIL, tests/cases/slvt_one.v gave exit $$status"; tail -n 20 $(LOGS)/test_slvt_case.log; exit 1; \
+	fi; \
+	echo "test-slvt: tests/cases/slvt_one.v fails with one SLVT instance, as it must"
+	@SLVT_INPUT=$(BUILD_DIR)/1_synth.v openroad -exit -no_init scripts/slvt_report.tcl \
+	    > $(LOGS)/test_slvt_synth.log 2>&1 || { echo "test-slvt: FAIL on $(BUILD_DIR)/1_synth.v"; \
+	    sed -n '/^SLVT report/,$$p' $(LOGS)/test_slvt_synth.log; exit 1; }; \
+	echo "test-slvt: $(BUILD_DIR)/1_synth.v passes"
+
+early-synth: $(REPORTS)/synth_slvt.txt
+	signoff run signoff/mdu.toml --early $(BUILD_DIR)/1_synth.v
+
+early: $(BUILD_DIR)/3_place.odb
+	signoff run signoff/mdu.toml --early $<
+
+signoff: finish
+	signoff run signoff/mdu.toml
+
+clean:
+	rm -rf $(BUILD_DIR)
+
+FORCE:

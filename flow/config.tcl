@@ -1,0 +1,133 @@
+# ============================================================================
+# config.tcl : flow settings by stage
+# ============================================================================
+
+proc setting_from_env {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# ----------------------------------------------------------------------------
+# Design and run
+# ----------------------------------------------------------------------------
+
+set ::design_name            mdu
+set ::build_dir              [setting_from_env BUILD_DIR build/mdu]
+set ::threads                [setting_from_env THREADS 8]
+set ::entries                [setting_from_env ENTRIES 32]
+set ::sdc_func               constraints/mdu_func.sdc
+set ::sdc_shift              constraints/mdu_shift.sdc
+set ::tech_vars              $::build_dir/tech/tech_vars.tcl
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+set ::rtl_dir                rtl
+set ::synth_period_ps        1250
+set ::synth_output_load_ff   5
+
+# ABC sees every register output as an input, so its driver stands for a
+# flop's output. It must be a cell of the LVT library that ABC maps to, or
+# ABC drops it and buffers no register fanout.
+set ::synth_input_driver     BUFx2_ASAP7_75t_L
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Aspect is width over height, so the wide side is horizontal
+set ::core_utilization       46
+set ::core_aspect            1.6
+set ::core_margin_um         2.0
+set ::keepout_width_um       20.0
+set ::keepout_height_um      15.0
+set ::keepout_layers         {M1 M2 M3 M4}
+set ::pin_layers_north_south {M5 M7}
+set ::pin_layers_east_west   {M4 M6}
+
+# Rows are 0.27 um and sites 0.054 um, and M5 tracks run at 0.048 um, so
+# the core margin is rounded up to 2.16 um, which all three divide.
+set ::floorplan_grid_um      2.16
+set ::utilization_tolerance  1.0
+set ::aspect_limits          {1.59 1.61}
+
+# Macros are found by master and taken in order of instance name
+set ::store_set_master       fakeram7_256x32
+set ::violation_master       fakeram7_128x64
+set ::store_set_orients      {MY R0 MY R0}
+set ::violation_orient       MY
+set ::macro_halo_um          1.08
+set ::macro_channel_um       16.2
+
+set ::pin_order_file         constraints/mdu.pins
+set ::pin_edge_clearance_um  2.0
+set ::pin_group_gap_um       1.0
+set ::keepout_pin_clearance  1.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+set ::power_net              VDD
+set ::ground_net             VSS
+set ::followpin_layers       {M1 M2}
+set ::strap_layers           {M5 M6 M7}
+set ::mesh_layers            {M8 M9}
+
+# Width, pitch and offset in um
+set ::grid_followpin_width   0.018
+set ::grid_m5_strap          {0.12  5.4   0.3}
+set ::grid_m6_strap          {0.288 5.4   0.513}
+set ::grid_m7_strap          {0.544 10.8  2.7}
+set ::grid_m8_strap          {1.6   21.6  5.4}
+set ::grid_m9_strap          {1.6   21.6  5.4}
+set ::grid_macro_m5_strap    {0.12  1.08  0.54}
+set ::grid_cut_pitch_m6_m7   {0.078 0.078}
+set ::grid_cut_pitch_m8_m9   {0.114 0.114}
+
+# M8 and M9 have no resistance in the kit's technology LEF. Values in
+# ohm per square, as the extraction rules give them.
+set ::grid_m8_resistance     8.4e-3
+set ::grid_m9_resistance     8.9e-3
+
+# ----------------------------------------------------------------------------
+# Placement and scan
+# ----------------------------------------------------------------------------
+
+set ::place_density          0.60
+set ::place_pad_sites        1
+
+# Register regions as fractions of the core (x0 y0 x1 y1). The search
+# units sit against the south edge in the order of their pins.
+set ::place_unit_regions {
+    load_queue           {u_load_queue.*}            {0.09 0.00 0.40 0.45}
+    store_address_buffer {u_store_address_buffer.*}  {0.40 0.00 0.66 0.45}
+    store_data_buffer    {u_store_data_buffer.*}     {0.66 0.00 1.00 0.45}
+}
+set ::place_flush_registers  {flush_valid* flush_age*}
+set ::place_flush_depth_um   10.0
+
+# Chains are numbered in this order, so hclk takes chain 7 as the SDC has it
+set ::scan_chains_by_clock   {clk 7 hclk 1}
+set ::scan_sync_first_stage  *stage1*
+set ::wns_target_ps          -62
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The kit's clock wire estimate is about 51 ohm/um, while M5 has 19
+set ::clock_wire_layer       M5
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set ::min_route_layer        M2
+set ::max_route_layer        M7
+set ::min_clock_layer        M4
+set ::max_clock_layer        M7
+set ::top_supply_layer       M9
