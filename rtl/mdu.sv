@@ -156,7 +156,6 @@ module mdu #(
     logic [ENTRIES-1:0]      load1_match;
     logic [ENTRIES-1:0][7:0] entry_mask;
     logic [ENTRIES-1:0]      entry_data_present;
-    logic [ENTRIES-1:0]      entry_removed;
     logic [ENTRIES-1:0]      below_tail;
     logic [ENTRIES-1:0]      drain_select;
 
@@ -182,12 +181,11 @@ module mdu #(
         .load1_match        (load1_match),
         .entry_mask         (entry_mask),
         .entry_data_present (entry_data_present),
-        .entry_removed      (entry_removed),
         .below_tail         (below_tail),
         .commit_valid       (commit_valid),
         .commit_age         (commit_age),
-        .squash_valid       (squash_valid),
-        .squash_age         (squash_age),
+        .cmt_squash         (cmt_squash),
+        .cmt_squash_age     (cmt_squash_age),
         .drain_holding      (drn_valid),
         .drain_load         (drain_load),
         .drain_transfer     (drain_transfer),
@@ -223,12 +221,33 @@ module mdu #(
     );
 
     // ------------------------------------------------------------------------
+    // Flush register copy at the south edge
+    // ------------------------------------------------------------------------
+
+    // The load checks and the load queue read this copy, which is loaded
+    // from the select together with the flush register at the north edge.
+    logic        violation_found;
+    logic [7:0]  violation_age;
+    logic        south_flush_selected;
+    logic [7:0]  south_flush_selected_age;
+    logic        south_flush_valid;
+    logic [7:0]  south_flush_age;
+
+    mdu_flush_register u_flush_south (
+        .clk            (clk),
+        .rst_n          (core_rst_n),
+        .select_found   (violation_found),
+        .select_age     (violation_age),
+        .selected_valid (south_flush_selected),
+        .selected_age   (south_flush_selected_age),
+        .flush_valid    (south_flush_valid),
+        .flush_age      (south_flush_age)
+    );
+
+    // ------------------------------------------------------------------------
     // Load checks
     // ------------------------------------------------------------------------
 
-    logic        flush_selected;
-    logic [7:0]  flush_selected_age;
-    logic [11:0] flush_selected_pc;
     logic        ld0_dropped;
     logic        ld1_dropped;
 
@@ -243,13 +262,12 @@ module mdu #(
         .ld_bypass          (ld0_bypass),
         .match              (load0_match),
         .dropped            (ld0_dropped),
-        .flush_valid        (flush_valid),
-        .flush_age          (flush_age),
-        .violation_found    (flush_selected),
-        .violation_age      (flush_selected_age),
+        .flush_valid        (south_flush_valid),
+        .flush_age          (south_flush_age),
+        .flush_selected     (south_flush_selected),
+        .flush_selected_age (south_flush_selected_age),
         .entry_mask         (entry_mask),
         .entry_data_present (entry_data_present),
-        .entry_removed      (entry_removed),
         .below_tail         (below_tail),
         .byte_select        (load0_select),
         .merged_data        (load0_data),
@@ -271,13 +289,12 @@ module mdu #(
         .ld_bypass          (ld1_bypass),
         .match              (load1_match),
         .dropped            (ld1_dropped),
-        .flush_valid        (flush_valid),
-        .flush_age          (flush_age),
-        .violation_found    (flush_selected),
-        .violation_age      (flush_selected_age),
+        .flush_valid        (south_flush_valid),
+        .flush_age          (south_flush_age),
+        .flush_selected     (south_flush_selected),
+        .flush_selected_age (south_flush_selected_age),
         .entry_mask         (entry_mask),
         .entry_data_present (entry_data_present),
-        .entry_removed      (entry_removed),
         .below_tail         (below_tail),
         .byte_select        (load1_select),
         .merged_data        (load1_data),
@@ -295,6 +312,13 @@ module mdu #(
     logic        violation_valid;
     logic [11:0] violation_load_pc;
     logic [11:0] violation_store_pc;
+
+    // The north flush registers take the names of these two wires, which the
+    // placement region matches. Nothing else reads them.
+    /* verilator lint_off UNUSEDSIGNAL */
+    logic        flush_valid_selected;
+    logic [7:0]  flush_age_selected;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     mdu_load_queue #(
         .ENTRIES (ENTRIES)
@@ -322,13 +346,13 @@ module mdu #(
         .st_age          (st_age),
         .commit_valid    (commit_valid),
         .commit_age      (commit_age),
-        .squash_valid    (squash_valid),
-        .squash_age      (squash_age),
-        .flush_valid     (flush_valid),
-        .flush_age       (flush_age),
-        .violation_found (flush_selected),
-        .violation_age   (flush_selected_age),
-        .violation_pc    (flush_selected_pc)
+        .cmt_squash      (cmt_squash),
+        .cmt_squash_age  (cmt_squash_age),
+        .flush_valid     (south_flush_valid),
+        .flush_age       (south_flush_age),
+        .violation_found (violation_found),
+        .violation_age   (violation_age),
+        .violation_pc    (violation_load_pc)
     );
 
     // The flush register is placed near the north edge
@@ -336,12 +360,12 @@ module mdu #(
         .clk                (clk),
         .rst_n              (core_rst_n),
         .st_pc              (st_pc),
-        .violation_found    (flush_selected),
-        .violation_age      (flush_selected_age),
-        .violation_pc       (flush_selected_pc),
+        .violation_found    (violation_found),
+        .violation_age      (violation_age),
+        .flush_selected     (flush_valid_selected),
+        .flush_selected_age (flush_age_selected),
         .flush_valid        (flush_valid),
         .flush_age          (flush_age),
-        .violation_load_pc  (violation_load_pc),
         .violation_store_pc (violation_store_pc)
     );
 

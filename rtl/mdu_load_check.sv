@@ -16,16 +16,15 @@ module mdu_load_check #(
     input  logic [ENTRIES-1:0]      match,
     output logic                    dropped,
 
-    // Flush register and the flush being selected
+    // Flush register copy: flush in effect, and the register as loaded
     input  logic                    flush_valid,
     input  logic [7:0]              flush_age,
-    input  logic                    violation_found,
-    input  logic [7:0]              violation_age,
+    input  logic                    flush_selected,
+    input  logic [7:0]              flush_selected_age,
 
     // Cycle 2: store buffer state and byte merge
     input  logic [ENTRIES-1:0][7:0] entry_mask,
     input  logic [ENTRIES-1:0]      entry_data_present,
-    input  logic [ENTRIES-1:0]      entry_removed,
     input  logic [ENTRIES-1:0]      below_tail,
     output logic [7:0][ENTRIES-1:0] byte_select,
     input  logic [63:0]             merged_data,
@@ -83,13 +82,15 @@ module mdu_load_check #(
     logic       partial;
     logic       flushed;
     logic [63:0] data;
+    logic        result_valid;
+    logic        result_bypass;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
         logic [ENTRIES-1:0] candidate;
 
         always_comb begin
             for (int i = 0; i < ENTRIES; i++) begin
-                candidate[i] = search_match[i] & ~entry_removed[i] & entry_mask[i][lane] & search_mask[lane];
+                candidate[i] = search_match[i] & entry_mask[i][lane] & search_mask[lane];
             end
         end
 
@@ -109,9 +110,10 @@ module mdu_load_check #(
     assign hit     = (&(data_ready | ~search_mask)) & (|supplied);
     assign partial = (|supplied) & ~hit;
 
-    // Results of a flushed range are suppressed here, both for the flush now
-    // out and for the one selected this cycle, so fwd_valid leaves a register.
-    assign flushed = search_bypass & ((flush_valid & at_or_younger(search_age, flush_age)) | (violation_found & at_or_younger(search_age, violation_age)));
+    // The flush register as loaded is used here and at the port rather than
+    // the flush in effect. A flush that the previous one covers lies in that
+    // flush's range, which has already dropped or suppressed the load.
+    assign flushed = search_bypass & flush_selected & at_or_younger(search_age, flush_selected_age);
 
     // ------------------------------------------------------------------------
     // Cycle 3
@@ -119,17 +121,21 @@ module mdu_load_check #(
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
-            fwd_valid <= 1'b0;
+            result_valid <= 1'b0;
         end else begin
-            fwd_valid <= search_valid & ~flushed;
+            result_valid <= search_valid & ~flushed;
         end
     end
 
     always_ff @(posedge clk) begin
-        fwd_age     <= search_age;
-        fwd_data    <= data;
-        fwd_hit     <= hit;
-        fwd_partial <= partial;
+        result_bypass <= search_bypass;
+        fwd_age       <= search_age;
+        fwd_data      <= data;
+        fwd_hit       <= hit;
+        fwd_partial   <= partial;
     end
+
+    // Flush of the load's cycle 3, one compare after the registers
+    assign fwd_valid = result_valid & ~(result_bypass & flush_selected & at_or_younger(fwd_age, flush_selected_age));
 
 endmodule

@@ -31,21 +31,24 @@ module mdu_load_queue #(
     input  logic [7:0]  st_mask,
     input  logic [7:0]  st_age,
 
-    // Removal
+    // Removal: registered commit, squash at the port, flush copy
     input  logic        commit_valid,
     input  logic [7:0]  commit_age,
-    input  logic        squash_valid,
-    input  logic [7:0]  squash_age,
+    input  logic        cmt_squash,
+    input  logic [7:0]  cmt_squash_age,
     input  logic        flush_valid,
     input  logic [7:0]  flush_age,
 
-    // Oldest younger overlapping bypass load, cycle 2
+    // Oldest younger overlapping bypass load, cycle 2, and its PC in cycle 3
     output logic        violation_found,
     output logic [7:0]  violation_age,
     output logic [11:0] violation_pc
 );
 
-    localparam int LEVELS = $clog2(ENTRIES);
+    localparam int LEVELS     = $clog2(ENTRIES);
+    localparam int INDEX_BITS = $clog2(ENTRIES);
+
+    typedef logic [INDEX_BITS-1:0] index_t;
 
     // ------------------------------------------------------------------------
     // Helpers
@@ -91,6 +94,15 @@ module mdu_load_queue #(
         return result >> 1;
     endfunction
 
+    function automatic index_t encode(input logic [ENTRIES-1:0] onehot);
+        index_t index;
+        index = '0;
+        for (int i = 0; i < ENTRIES; i++) begin
+            index = index | ({INDEX_BITS{onehot[i]}} & index_t'(i));
+        end
+        return index;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Allocation
     // ------------------------------------------------------------------------
@@ -100,18 +112,30 @@ module mdu_load_queue #(
     // registered commit or squash removes in this cycle count as free, so a
     // credit returned at cmt_ can be used from the next cycle on.
     logic [ENTRIES-1:0] entry_valid;
-    logic [ENTRIES-1:0] fresh;
     logic [ENTRIES-1:0] commit_now;
     logic [ENTRIES-1:0] kill;
     logic [ENTRIES-1:0] free;
+    index_t             first_free;
+    index_t             last_free;
     logic [ENTRIES-1:0] write0;
     logic [ENTRIES-1:0] write1;
     logic [ENTRIES-1:0] write;
 
+    // The two entries are found as indices and decoded with the port valid.
+    // The valid arrives late, and as a decoder input it cannot be folded
+    // into the search as the first link of a chain.
     assign free       = ~entry_valid | commit_now | kill;
-    assign write0     = free & ~or_below(free) & {ENTRIES{ld0_valid}};
-    assign write1     = free & ~or_above(free) & {ENTRIES{ld1_valid}};
-    assign write      = write0 | write1;
+    assign first_free = encode(free & ~or_below(free));
+    assign last_free  = encode(free & ~or_above(free));
+
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            write0[i] = ld0_valid & (first_free == index_t'(i));
+            write1[i] = ld1_valid & (last_free == index_t'(i));
+        end
+    end
+
+    assign write = write0 | write1;
 
     // ------------------------------------------------------------------------
     // Entries
@@ -158,31 +182,36 @@ module mdu_load_queue #(
     // Removal
     // ------------------------------------------------------------------------
 
-    // Loads written in the previous cycle belong to the new path of a squash
-    // registered this cycle.
+    // The squash vector is formed from cmt_ in the cycle before it takes
+    // effect. It holds only loads already written and not leaving, so a load
+    // written at the end of that cycle, on the new path, is never in it.
     logic [ENTRIES-1:0] flush_remove;
     logic [ENTRIES-1:0] remove;
+    logic [ENTRIES-1:0] kill_next;
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
             commit_now[i]   = commit_valid & at_or_older(entry_age[i], commit_age);
-            kill[i]         = squash_valid & ~fresh[i] & at_or_younger(entry_age[i], squash_age);
             flush_remove[i] = flush_valid & entry_bypass[i] & at_or_younger(entry_age[i], flush_age);
         end
     end
 
     assign remove = commit_now | kill | flush_remove;
 
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            entry_valid <= '0;
-        end else begin
-            entry_valid <= (write0 & {ENTRIES{~ld0_dropped}}) | (write1 & {ENTRIES{~ld1_dropped}}) | (entry_valid & ~remove);
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            kill_next[i] = cmt_squash & entry_valid[i] & ~remove[i] & at_or_younger(entry_age[i], cmt_squash_age);
         end
     end
 
     always_ff @(posedge clk) begin
-        fresh <= write;
+        if (!rst_n) begin
+            entry_valid <= '0;
+            kill        <= '0;
+        end else begin
+            entry_valid <= (write0 & {ENTRIES{~ld0_dropped}}) | (write1 & {ENTRIES{~ld1_dropped}}) | (entry_valid & ~remove);
+            kill        <= kill_next;
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -190,11 +219,16 @@ module mdu_load_queue #(
     // ------------------------------------------------------------------------
 
     // Only loads written before this cycle are compared. A load at ld*_ in
-    // the same cycle has seen the store in its own check.
+    // the same cycle has seen the store in its own check. Loads that leave
+    // at the end of this cycle, or that the squash of cycle 2 removes, are
+    // dropped from the match before it is registered, so the match is the
+    // candidate vector of cycle 2. An entry freed here and written again
+    // therefore never carries a match of its old load.
     logic [ENTRIES-1:0][7:0] distance;
     logic [ENTRIES-1:0]      younger_match;
     logic [ENTRIES-1:0]      store_match;
     logic [ENTRIES-1:0][6:0] store_distance;
+    logic [7:0]              store_age;
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
@@ -204,7 +238,8 @@ module mdu_load_queue #(
     end
 
     always_ff @(posedge clk) begin
-        store_match <= younger_match;
+        store_age   <= st_age;
+        store_match <= younger_match & ~remove & ~kill_next;
         for (int i = 0; i < ENTRIES; i++) begin
             store_distance[i] <= distance[i][6:0];
         end
@@ -214,30 +249,75 @@ module mdu_load_queue #(
     // Store check, cycle 2
     // ------------------------------------------------------------------------
 
-    // Loads removed since the compare, or at the end of this cycle, are no
-    // longer candidates. An entry written in the previous cycle may hold a
-    // new load in the place of one that matched.
-    logic [ENTRIES-1:0] candidate;
-    logic [ENTRIES-1:0] oldest;
-
-    assign candidate = store_match & entry_valid & ~fresh & ~kill & ~flush_remove;
+    // The flush now out is not masked here. The flush register of the next
+    // cycle drops a selected load that lies in its range.
+    logic [ENTRIES-1:0]      oldest;
+    logic [7:0]              upper_digit;
+    logic [15:0]             lower_digit;
+    logic [ENTRIES-1:0]      oldest_entry;
+    logic [15:0][4:0]        lower_sum;
+    logic [7:0][3:0]         upper_sum;
+    logic [7:0][3:0]         upper_sum_carry;
+    logic [4:0]              lower_part;
+    logic [3:0]              upper_part;
+    logic [3:0]              upper_part_carry;
 
     mdu_oldest_select #(
         .ENTRIES (ENTRIES)
     ) u_oldest_select (
-        .candidate (candidate),
-        .distance  (store_distance),
-        .select    (oldest)
+        .candidate   (store_match),
+        .distance    (store_distance),
+        .select      (oldest),
+        .upper_digit (upper_digit),
+        .lower_digit (lower_digit)
     );
 
-    assign violation_found = |candidate;
+    assign violation_found = |store_match;
+
+    // The age is the store's age plus the smallest distance. The sums for
+    // every digit value are formed from the store's age while the select
+    // runs, and the one-hot digits pick among them, so no entry is read and
+    // no carry ripples after the select. With no candidate the age is zero.
+    always_comb begin
+        for (int value = 0; value < 16; value++) begin
+            lower_sum[value] = {1'b0, store_age[3:0]} + 5'(value);
+        end
+        for (int value = 0; value < 8; value++) begin
+            upper_sum[value]       = store_age[7:4] + 4'(value);
+            upper_sum_carry[value] = store_age[7:4] + 4'(value) + 4'd1;
+        end
+    end
 
     always_comb begin
-        violation_age = '0;
-        violation_pc  = '0;
+        lower_part       = '0;
+        upper_part       = '0;
+        upper_part_carry = '0;
+        for (int value = 0; value < 16; value++) begin
+            lower_part = lower_part | ({5{lower_digit[value]}} & lower_sum[value]);
+        end
+        for (int value = 0; value < 8; value++) begin
+            upper_part       = upper_part | ({4{upper_digit[value]}} & upper_sum[value]);
+            upper_part_carry = upper_part_carry | ({4{upper_digit[value]}} & upper_sum_carry[value]);
+        end
+    end
+
+    assign violation_age = {lower_part[4] ? upper_part_carry : upper_part, lower_part[3:0]};
+
+    // ------------------------------------------------------------------------
+    // Store check, cycle 3
+    // ------------------------------------------------------------------------
+
+    // The PC is read one cycle later, for training only. The selected entry
+    // is not free in cycle 2, because a load younger than an unchecked store
+    // cannot commit, so no load is written over it before the read.
+    always_ff @(posedge clk) begin
+        oldest_entry <= oldest;
+    end
+
+    always_comb begin
+        violation_pc = '0;
         for (int i = 0; i < ENTRIES; i++) begin
-            violation_age = violation_age | ({8{oldest[i]}} & entry_age[i]);
-            violation_pc  = violation_pc | ({12{oldest[i]}} & entry_pc[i]);
+            violation_pc = violation_pc | ({12{oldest_entry[i]}} & entry_pc[i]);
         end
     end
 

@@ -30,14 +30,13 @@ module mdu_store_address_buffer #(
     // Entry state for the forward select, cycle 2
     output logic [ENTRIES-1:0][7:0] entry_mask,
     output logic [ENTRIES-1:0]      entry_data_present,
-    output logic [ENTRIES-1:0]      entry_removed,
     output logic [ENTRIES-1:0]      below_tail,
 
-    // Registered commit and squash
+    // Registered commit, squash at the port
     input  logic                    commit_valid,
     input  logic [7:0]              commit_age,
-    input  logic                    squash_valid,
-    input  logic [7:0]              squash_age,
+    input  logic                    cmt_squash,
+    input  logic [7:0]              cmt_squash_age,
 
     // Drain head
     input  logic                    drain_holding,
@@ -82,6 +81,14 @@ module mdu_store_address_buffer #(
         return ENTRIES'(1) << index;
     endfunction
 
+    function automatic logic [ENTRIES-1:0] below(input index_t index);
+        logic [ENTRIES-1:0] result;
+        for (int i = 0; i < ENTRIES; i++) begin
+            result[i] = index_t'(i) < index;
+        end
+        return result;
+    endfunction
+
     // OR of the bits below each position, as a Sklansky tree
     function automatic logic [ENTRIES-1:0] or_below(input logic [ENTRIES-1:0] value);
         logic [ENTRIES-1:0] result;
@@ -109,22 +116,11 @@ module mdu_store_address_buffer #(
     logic [ENTRIES-1:0] read_onehot;
     logic [ENTRIES-1:0] tail_onehot;
     logic [ENTRIES-1:0] allocate;
-    logic [ENTRIES-1:0] fresh;
 
     assign head_onehot = decode(head);
     assign read_onehot = decode(read);
     assign tail_onehot = decode(tail);
     assign allocate    = tail_onehot & {ENTRIES{st_valid}};
-
-    // The entry written in the previous cycle sits just below the tail. It
-    // belongs to the new path of a squash that is registered this cycle.
-    assign fresh = {ENTRIES{last_allocate}} & {tail_onehot[0], tail_onehot[ENTRIES-1:1]};
-
-    always_comb begin
-        for (int i = 0; i < ENTRIES; i++) begin
-            below_tail[i] = index_t'(i) < tail;
-        end
-    end
 
     // ------------------------------------------------------------------------
     // Entries
@@ -165,19 +161,28 @@ module mdu_store_address_buffer #(
     // ------------------------------------------------------------------------
 
     logic [ENTRIES-1:0] commit_now;
+    logic [ENTRIES-1:0] kill_next;
     logic [ENTRIES-1:0] kill;
     logic               store_with_data;
 
-    // A committed entry may have left the age window, so the squash never
-    // compares it.
+    // The squash vector is formed from cmt_ in the cycle before it takes
+    // effect, so only entries already written are in it and a store written
+    // at the end of that cycle belongs to the new path. A committed entry
+    // may have left the age window, so the squash never compares it.
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
             commit_now[i] = commit_valid & at_or_older(entry_age[i], commit_age);
-            kill[i]       = squash_valid & entry_valid[i] & ~entry_committed[i] & ~fresh[i] & at_or_younger(entry_age[i], squash_age);
+            kill_next[i]  = cmt_squash & entry_valid[i] & ~entry_committed[i] & ~commit_now[i] & ~kill[i] & at_or_younger(entry_age[i], cmt_squash_age);
         end
     end
 
-    assign entry_removed = kill;
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            kill <= '0;
+        end else begin
+            kill <= kill_next;
+        end
+    end
 
     // Data goes to every entry of its age that still waits for data. Two such
     // entries exist only for a few cycles after a squash, and the older one
@@ -197,14 +202,16 @@ module mdu_store_address_buffer #(
     logic load0_store_match;
     logic load1_store_match;
 
-    // The store at st_ lands on the tail entry at the end of this cycle
+    // The store at st_ lands on the tail entry at the end of this cycle.
+    // Stores that a squash removes in the load's cycle 1 or 2 are left out
+    // here, so the match needs no mask in cycle 2.
     assign load0_store_match = st_valid & (st_addr == ld0_addr) & at_or_older(st_age, ld0_age);
     assign load1_store_match = st_valid & (st_addr == ld1_addr) & at_or_older(st_age, ld1_age);
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            load0_match[i] = (entry_valid[i] & ~kill[i] & (entry_addr[i] == ld0_addr) & (entry_committed[i] | at_or_older(entry_age[i], ld0_age))) | (tail_onehot[i] & load0_store_match);
-            load1_match[i] = (entry_valid[i] & ~kill[i] & (entry_addr[i] == ld1_addr) & (entry_committed[i] | at_or_older(entry_age[i], ld1_age))) | (tail_onehot[i] & load1_store_match);
+            load0_match[i] = (entry_valid[i] & ~kill[i] & ~kill_next[i] & (entry_addr[i] == ld0_addr) & (entry_committed[i] | at_or_older(entry_age[i], ld0_age))) | (tail_onehot[i] & load0_store_match);
+            load1_match[i] = (entry_valid[i] & ~kill[i] & ~kill_next[i] & (entry_addr[i] == ld1_addr) & (entry_committed[i] | at_or_older(entry_age[i], ld1_age))) | (tail_onehot[i] & load1_store_match);
         end
     end
 
@@ -279,7 +286,9 @@ module mdu_store_address_buffer #(
     count_t count_base;
     count_t count_next;
     logic   ready_next;
+    index_t tail_next;
 
+    assign tail_next  = pull_back ? first_kill : (st_valid ? next_index(tail) : tail);
     assign count_base = pull_back ? pulled_count : count;
     assign count_next = (st_valid == head_advance) ? count_base : (st_valid ? count_base + 1'b1 : count_base - 1'b1);
     assign ready_next = (st_valid == head_advance) ? (count_base <= count_t'(ENTRIES - 2)) : (st_valid ? (count_base <= count_t'(ENTRIES - 3)) : (count_base <= count_t'(ENTRIES - 1)));
@@ -293,6 +302,7 @@ module mdu_store_address_buffer #(
             head          <= '0;
             read          <= '0;
             tail          <= '0;
+            below_tail    <= '0;
             count         <= '0;
             last_allocate <= 1'b0;
             st_ready      <= 1'b0;
@@ -300,7 +310,8 @@ module mdu_store_address_buffer #(
         end else begin
             head          <= head_advance ? next_index(head) : head;
             read          <= read_advance ? next_index(read) : read;
-            tail          <= pull_back ? first_kill : (st_valid ? next_index(tail) : tail);
+            tail          <= tail_next;
+            below_tail    <= below(tail_next);
             count         <= count_next;
             last_allocate <= st_valid;
             st_ready      <= ready_next;
