@@ -88,8 +88,9 @@ set ::grid_macro_m5_strap    {0.12  1.08  0.54}
 set ::grid_cut_pitch_m6_m7   {0.078 0.078}
 set ::grid_cut_pitch_m8_m9   {0.114 0.114}
 
-# M8 and M9 have no resistance in the kit's technology LEF. Values in
-# ohm per square, as the extraction rules give them.
+# M8 and M9 have no resistance in the kit's technology LEF, which stops
+# power analysis. Values follow the extraction rules, in the units of the
+# kit's own set_layer_rc lines.
 set ::grid_m8_resistance     8.4e-3
 set ::grid_m9_resistance     8.9e-3
 
@@ -100,14 +101,7 @@ set ::grid_m9_resistance     8.9e-3
 set ::place_density          0.60
 set ::place_pad_sites        1
 
-# Register regions as fractions of the core (x0 y0 x1 y1). The search
-# units sit against the south edge in the order of their pins.
-set ::place_unit_regions {
-    load_queue           {u_load_queue.*}            {0.09 0.00 0.40 0.45}
-    store_address_buffer {u_store_address_buffer.*}  {0.40 0.00 0.66 0.45}
-    store_data_buffer    {u_store_data_buffer.*}     {0.66 0.00 1.00 0.45}
-}
-set ::place_flush_registers  {flush_valid* flush_age*}
+# Flush registers go this far below the north core edge, under their pins
 set ::place_flush_depth_um   10.0
 
 # Chains are numbered in this order, so hclk takes chain 7 as the SDC has it
