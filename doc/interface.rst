@@ -37,7 +37,9 @@ Times are counted in ``clk`` cycles. The cycle in which a request is at its
 input port is cycle 1 of that request. A result with a fixed latency of 3 is at
 its output port in cycle 3. Every output of the block is driven from a register,
 except that ``fwd0_valid`` and ``fwd1_valid`` also pass the flush suppression of
-section 6.3.
+section 6.3, and ``flush_valid`` and ``flush_age`` pass the check of section 6.2
+against the previous flush. Each of these is one age compare of registered
+values.
 
 2.2 Ages
 --------
@@ -287,6 +289,9 @@ a flush or squash has already removed by the end of cycle 2 are not candidates,
 and neither are loads that a squash at ``cmt_`` in cycle 1 of the check removes.
 ``flush_valid`` is high in cycle 3 with ``flush_age`` equal to the selected
 load's age. With no candidate, ``flush_valid`` and ``flush_age`` are zero.
+A flush whose selected load lies in the range of the flush in the previous
+cycle (section 6.3) is not sent, and it removes and drops nothing, because that
+flush has already removed the load and every younger bypass load.
 
 6.3 What a flush removes
 ------------------------
@@ -567,7 +572,7 @@ The MDU relies on the rules below. The testbench checks each with an assertion.
   ``ld*_`` from cycle *c* + 1, and one returned by a flush in cycle *F* from
   cycle *F* + 1.
 - ``cmt_age`` never moves backwards, and a squash never removes a committed
-  operation.
+  operation, including one that a commit in the same cycle commits.
 - A store commits no earlier than the cycle after its store check's cycle 3,
   and only after its data was at ``sd_``.
 - A store reaches ``st_`` no earlier than the cycle after its prediction left
@@ -597,8 +602,8 @@ Store data one cycle after the load         the load gets partial
 Two loads in one cycle, same address        both results are computed alike and independently
 Flush and squash on the same load           a squash at ``cmt_`` in cycle 1 of the check cancels
                                             the flush; in cycles 2 and 3 the flush goes out
-Two stores flushing in successive cycles    each flush names its own oldest violating load that
-                                            was still in the queue in its cycle 2
+Two stores flushing in successive cycles    the second flush is sent only when its load is older
+                                            than the first flush's age
 Commit and squash in one cycle              commit first, then squash of the uncommitted rest
 Commit and drain                            a store committed at the end of cycle *t* can be
                                             offered at ``drn_`` from cycle *t* + 1
