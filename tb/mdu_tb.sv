@@ -1,0 +1,1947 @@
+// ============================================================================
+// mdu_tb.sv : self-checking top-level testbench of the MDU
+// ============================================================================
+
+`timescale 1ns/1ps
+
+import mdu_tb_pkg::*;
+
+module mdu_tb;
+
+    // ========================================================================
+    // Clocks
+    // ========================================================================
+
+    real  clk_period;
+    real  hclk_period;
+    logic clk  = 1'b0;
+    logic hclk = 1'b0;
+
+    initial begin
+        if (!$value$plusargs("period_ns=%f", clk_period)) begin
+            clk_period = 1.25;
+        end
+        hclk_period = 5.0;
+        forever #(clk_period / 2.0) clk = ~clk;
+    end
+
+    // hclk starts off phase to keep the two domains apart
+    initial begin
+        #(0.37);
+        forever #(hclk_period / 2.0) hclk = ~hclk;
+    end
+
+    // ========================================================================
+    // Core-side ports
+    // ========================================================================
+
+    core_inputs_t  stage;
+    core_inputs_t  drive;
+    core_outputs_t seen;
+    logic          rst_n_level;
+    logic          drn_ready_level;
+
+    logic          st_ready;
+    logic          fwd0_valid;
+    logic [7:0]    fwd0_age;
+    logic [63:0]   fwd0_data;
+    logic          fwd0_hit;
+    logic          fwd0_partial;
+    logic          fwd1_valid;
+    logic [7:0]    fwd1_age;
+    logic [63:0]   fwd1_data;
+    logic          fwd1_hit;
+    logic          fwd1_partial;
+    logic [1:0]    pred_valid;
+    logic [1:0]    pred_wait;
+    logic [7:0]    pred_store_age0;
+    logic [7:0]    pred_store_age1;
+    logic          flush_valid;
+    logic [7:0]    flush_age;
+    logic          drn_valid;
+    logic [39:0]   drn_addr;
+    logic [7:0]    drn_mask;
+    logic [63:0]   drn_data;
+
+    // ========================================================================
+    // AHB-Lite ports
+    // ========================================================================
+
+    logic          hresetn_level;
+    logic          hsel;
+    logic [11:0]   haddr;
+    logic [1:0]    htrans;
+    logic          hwrite;
+    logic [2:0]    hsize;
+    logic [31:0]   hwdata;
+    logic          hready;
+    logic [31:0]   hrdata;
+    logic          hreadyout;
+    logic          hresp;
+    logic [7:0]    scan_out;
+    bit            ahb_armed;
+
+    // Single slave on the bus, so the bus hready is this slave's own
+    assign hready = ahb_armed ? hreadyout : 1'b1;
+
+    // ========================================================================
+    // Design under test
+    // ========================================================================
+
+    mdu dut (
+        .clk             (clk),
+        .rst_n           (drive.rst_n),
+        .hclk            (hclk),
+        .hresetn         (hresetn_level),
+        .ld0_valid       (drive.ld[0].valid),
+        .ld0_addr        (drive.ld[0].addr),
+        .ld0_mask        (drive.ld[0].mask),
+        .ld0_age         (drive.ld[0].age),
+        .ld0_pc          (drive.ld[0].pc),
+        .ld0_bypass      (drive.ld[0].bypass),
+        .ld1_valid       (drive.ld[1].valid),
+        .ld1_addr        (drive.ld[1].addr),
+        .ld1_mask        (drive.ld[1].mask),
+        .ld1_age         (drive.ld[1].age),
+        .ld1_pc          (drive.ld[1].pc),
+        .ld1_bypass      (drive.ld[1].bypass),
+        .st_valid        (drive.st.valid),
+        .st_addr         (drive.st.addr),
+        .st_mask         (drive.st.mask),
+        .st_age          (drive.st.age),
+        .st_pc           (drive.st.pc),
+        .st_ready        (st_ready),
+        .sd_valid        (drive.sd.valid),
+        .sd_age          (drive.sd.age),
+        .sd_data         (drive.sd.data),
+        .fwd0_valid      (fwd0_valid),
+        .fwd0_age        (fwd0_age),
+        .fwd0_data       (fwd0_data),
+        .fwd0_hit        (fwd0_hit),
+        .fwd0_partial    (fwd0_partial),
+        .fwd1_valid      (fwd1_valid),
+        .fwd1_age        (fwd1_age),
+        .fwd1_data       (fwd1_data),
+        .fwd1_hit        (fwd1_hit),
+        .fwd1_partial    (fwd1_partial),
+        .disp_valid      (drive.disp.valid),
+        .disp_store      (drive.disp.store),
+        .disp_pc0        (drive.disp.pc[0]),
+        .disp_pc1        (drive.disp.pc[1]),
+        .disp_age0       (drive.disp.age[0]),
+        .disp_age1       (drive.disp.age[1]),
+        .pred_valid      (pred_valid),
+        .pred_wait       (pred_wait),
+        .pred_store_age0 (pred_store_age0),
+        .pred_store_age1 (pred_store_age1),
+        .flush_valid     (flush_valid),
+        .flush_age       (flush_age),
+        .cmt_valid       (drive.cmt.valid),
+        .cmt_age         (drive.cmt.age),
+        .cmt_squash      (drive.cmt.squash),
+        .cmt_squash_age  (drive.cmt.squash_age),
+        .drn_valid       (drn_valid),
+        .drn_addr        (drn_addr),
+        .drn_mask        (drn_mask),
+        .drn_data        (drn_data),
+        .drn_ready       (drive.drn_ready),
+        .hsel            (hsel),
+        .haddr           (haddr),
+        .htrans          (htrans),
+        .hwrite          (hwrite),
+        .hsize           (hsize),
+        .hwdata          (hwdata),
+        .hready          (hready),
+        .hrdata          (hrdata),
+        .hreadyout       (hreadyout),
+        .hresp           (hresp),
+        .scan_en         (1'b0),
+        .scan_in         (8'h00),
+        .scan_out        (scan_out)
+    );
+
+    // ========================================================================
+    // Checker of every core cycle
+    // ========================================================================
+
+    mdu_reference_model model;
+    event               core_checked;
+    int                 bench_errors;
+
+    function automatic core_outputs_t collect_outputs();
+        core_outputs_t out;
+        out.st_ready          = st_ready;
+        out.fwd[0].valid      = fwd0_valid;
+        out.fwd[0].age        = fwd0_age;
+        out.fwd[0].data       = fwd0_data;
+        out.fwd[0].hit        = fwd0_hit;
+        out.fwd[0].partial    = fwd0_partial;
+        out.fwd[1].valid      = fwd1_valid;
+        out.fwd[1].age        = fwd1_age;
+        out.fwd[1].data       = fwd1_data;
+        out.fwd[1].hit        = fwd1_hit;
+        out.fwd[1].partial    = fwd1_partial;
+        out.pred_valid        = pred_valid;
+        out.pred_wait         = pred_wait;
+        out.pred_store_age[0] = pred_store_age0;
+        out.pred_store_age[1] = pred_store_age1;
+        out.flush_valid       = flush_valid;
+        out.flush_age         = flush_age;
+        out.drn_valid         = drn_valid;
+        out.drn_addr          = drn_addr;
+        out.drn_mask          = drn_mask;
+        out.drn_data          = drn_data;
+        return out;
+    endfunction
+
+    // Inputs change on the falling edge and are judged a quarter period later
+    always @(negedge clk) begin
+        stage.rst_n     = rst_n_level;
+        stage.drn_ready = drn_ready_level;
+        drive           = stage;
+        stage           = '0;
+        #(clk_period / 4.0);
+        seen = collect_outputs();
+        model.step(drive, seen);
+        -> core_checked;
+    end
+
+    task automatic tick(int cycles = 1);
+        repeat (cycles) begin
+            @(core_checked);
+        end
+    endtask
+
+    // Cycle whose outputs are in seen; staged inputs go to the next one
+    function automatic int now();
+        return model.cycle - 1;
+    endfunction
+
+    function automatic void bench_fail(string what);
+        bench_errors++;
+        if (bench_errors <= 40) begin
+            $display("BENCH FAIL cycle %0d %s", now(), what);
+        end
+    endfunction
+
+    // ========================================================================
+    // Staging helpers
+    // ========================================================================
+
+    function automatic void put_load(int port, logic [39:3] line, logic [7:0] mask, logic [7:0] age,
+                                     logic [11:0] pc, bit bypass);
+        stage.ld[port].valid  = 1'b1;
+        stage.ld[port].addr   = {line, 3'b000};
+        stage.ld[port].mask   = mask;
+        stage.ld[port].age    = age;
+        stage.ld[port].pc     = pc;
+        stage.ld[port].bypass = bypass;
+    endfunction
+
+    function automatic void put_store(logic [39:3] line, logic [7:0] mask, logic [7:0] age, logic [11:0] pc);
+        stage.st.valid = 1'b1;
+        stage.st.addr  = {line, 3'b000};
+        stage.st.mask  = mask;
+        stage.st.age   = age;
+        stage.st.pc    = pc;
+    endfunction
+
+    function automatic void put_data(logic [7:0] age, logic [63:0] data);
+        stage.sd.valid = 1'b1;
+        stage.sd.age   = age;
+        stage.sd.data  = data;
+    endfunction
+
+    function automatic void put_dispatch(int slot, bit store, logic [11:0] pc, logic [7:0] age);
+        stage.disp.valid[slot] = 1'b1;
+        stage.disp.store[slot] = store;
+        stage.disp.pc[slot]    = pc;
+        stage.disp.age[slot]   = age;
+    endfunction
+
+    function automatic void put_commit(logic [7:0] age);
+        stage.cmt.valid = 1'b1;
+        stage.cmt.age   = age;
+    endfunction
+
+    function automatic void put_squash(logic [7:0] age);
+        stage.cmt.squash     = 1'b1;
+        stage.cmt.squash_age = age;
+    endfunction
+
+    // Dispatch stores alone, two a cycle, so that they may reach st_ later
+    task automatic dispatch_stores(logic [7:0] first_age, int count, logic [11:0] pc);
+        for (int i = 0; i < count; i += 2) begin
+            put_dispatch(0, 1'b1, pc, first_age + 8'(i));
+            if (i + 1 < count) begin
+                put_dispatch(1, 1'b1, pc, first_age + 8'(i + 1));
+            end
+            tick();
+        end
+        tick(3);
+    endtask
+
+    task automatic wait_store_ready();
+        int guard;
+        guard = 0;
+        while (!seen.st_ready) begin
+            tick();
+            guard++;
+            if (guard == 200) begin
+                bench_fail("st_ready stays low");
+                return;
+            end
+        end
+    endtask
+
+    function automatic void expect_result(int port, bit valid, bit hit, bit partial, logic [63:0] data,
+                                          string what);
+        forward_port_t result;
+        result = seen.fwd[port];
+        if ((result.valid !== valid) || (valid && ((result.hit !== hit) || (result.partial !== partial) ||
+                                                   (result.data !== data)))) begin
+            bench_fail($sformatf("%s: fwd%0d expected valid %0b hit %0b partial %0b data %h, actual %0b %0b %0b %h",
+                                 what, port, valid, hit, partial, data, result.valid, result.hit,
+                                 result.partial, result.data));
+        end
+    endfunction
+
+    function automatic void expect_flush(bit valid, logic [7:0] age, string what);
+        if ((seen.flush_valid !== valid) || (valid && (seen.flush_age !== age))) begin
+            bench_fail($sformatf("%s: flush expected %0b age %0d, actual %0b age %0d",
+                                 what, valid, age, seen.flush_valid, seen.flush_age));
+        end
+    endfunction
+
+    function automatic logic [63:0] byte_lanes(logic [63:0] data, logic [7:0] mask);
+        logic [63:0] result;
+        for (int b = 0; b < 8; b++) begin
+            result[8*b +: 8] = mask[b] ? data[8*b +: 8] : 8'h00;
+        end
+        return result;
+    endfunction
+
+    // ========================================================================
+    // Resets
+    // ========================================================================
+
+    logic [31:0] shadow_ctrl;
+    logic [23:0] shadow_interval;
+    int          reset_release_cycle;
+
+    // Returns in the first cycle with rst_n high; inputs may be staged for the next
+    task automatic core_reset(int cycles = 4);
+        rst_n_level = 1'b0;
+        tick(cycles);
+        rst_n_level = 1'b1;
+        tick();
+        reset_release_cycle = now();
+        model.set_prediction(shadow_ctrl[0] ? PREDICT_ON : PREDICT_OFF, now() + 330);
+    endtask
+
+    task automatic sweep_wait();
+        tick(340);
+    endtask
+
+    // ========================================================================
+    // AHB-Lite master
+    // ========================================================================
+
+    typedef struct {
+        int          id;
+        bit          write;
+        logic [11:0] addr;
+        logic [2:0]  size;
+        logic [31:0] wdata;
+    } ahb_request_t;
+
+    ahb_request_t ahb_queue [$];
+    bit           ahb_done [int];
+    bit           ahb_error [int];
+    logic [31:0]  ahb_rdata [int];
+    int           ahb_next_id;
+    int           ahb_epoch;
+    bit           address_active;
+    bit           data_active;
+    ahb_request_t address_request;
+    ahb_request_t data_request;
+    bit           bus_ready_prev;
+    bit           bus_resp_prev;
+    logic [31:0]  bus_rdata_prev;
+    bit           error_first_prev;
+    int           wait_cycles;
+    int           hreset_low_cycles;
+
+    always @(negedge hclk) begin
+        #(0.01);
+        if (!hresetn_level) begin
+            if (address_active || data_active || (ahb_queue.size() != 0)) begin
+                ahb_epoch++;
+            end
+            ahb_queue.delete();
+            address_active   = 0;
+            data_active      = 0;
+            error_first_prev = 0;
+            wait_cycles      = 0;
+            bus_ready_prev   = 1;
+            hreset_low_cycles++;
+            if (hreset_low_cycles >= 2) begin
+                ahb_armed = 1;
+            end
+        end else begin
+            hreset_low_cycles = 0;
+            if (bus_ready_prev) begin
+                if (data_active) begin
+                    ahb_error[data_request.id] = bus_resp_prev;
+                    ahb_rdata[data_request.id] = bus_rdata_prev;
+                    ahb_done[data_request.id]  = 1;
+                end
+                data_active  = address_active;
+                data_request = address_request;
+                if (ahb_queue.size() != 0) begin
+                    address_request = ahb_queue.pop_front();
+                    address_active  = 1;
+                end else begin
+                    address_active = 0;
+                end
+            end
+        end
+
+        hsel   = address_active;
+        htrans = address_active ? 2'b10 : 2'b00;
+        haddr  = address_active ? address_request.addr : 12'h000;
+        hwrite = address_active && address_request.write;
+        hsize  = address_active ? address_request.size : 3'b010;
+        if (data_active && data_request.write) begin
+            hwdata = data_request.wdata;
+        end
+
+        #(hclk_period / 4.0);
+        if (ahb_armed) begin
+            check_ahb_response();
+        end
+        bus_ready_prev = ahb_armed ? hreadyout : 1'b1;
+        bus_resp_prev  = hresp;
+        bus_rdata_prev = hrdata;
+    end
+
+    function automatic void check_ahb_response();
+        if (!hresetn_level) begin
+            return;
+        end
+        if (!data_active) begin
+            if (!hreadyout || hresp) begin
+                bench_fail($sformatf("hreadyout %0b hresp %0b with no transfer (expected 1 0)", hreadyout, hresp));
+            end
+            error_first_prev = 0;
+            wait_cycles      = 0;
+            return;
+        end
+        if (error_first_prev && !(hresp && hreadyout)) begin
+            bench_fail($sformatf("ERROR response second cycle: hreadyout %0b hresp %0b (expected 1 1)",
+                                 hreadyout, hresp));
+        end
+        if (!error_first_prev && hresp && hreadyout) begin
+            bench_fail("ERROR response without its first cycle");
+        end
+        error_first_prev = hresp && !hreadyout;
+        if (!hreadyout) begin
+            wait_cycles++;
+            if (wait_cycles == 400) begin
+                bench_fail($sformatf("transfer at 0x%03h waits 400 hclk cycles", data_request.addr));
+            end
+        end else begin
+            wait_cycles = 0;
+        end
+    endfunction
+
+    task automatic ahb_transfer(bit write, logic [11:0] addr, logic [2:0] size, logic [31:0] wdata,
+                                output bit error, output logic [31:0] rdata, output bit aborted);
+        ahb_request_t request;
+        int           epoch;
+        request.id    = ahb_next_id++;
+        request.write = write;
+        request.addr  = addr;
+        request.size  = size;
+        request.wdata = wdata;
+        epoch         = ahb_epoch;
+        ahb_queue.push_back(request);
+        aborted = 0;
+        while (!ahb_done.exists(request.id)) begin
+            @(negedge hclk);
+            if (ahb_epoch != epoch) begin
+                aborted = 1;
+                error   = 1;
+                rdata   = '0;
+                return;
+            end
+        end
+        error = ahb_error[request.id];
+        rdata = ahb_rdata[request.id];
+        ahb_done.delete(request.id);
+        ahb_error.delete(request.id);
+        ahb_rdata.delete(request.id);
+    endtask
+
+    // Shadow of the hclk-side registers after a write that ended
+    function automatic void note_write(logic [11:0] addr, logic [31:0] data);
+        case ({addr[11:2], 2'b00})
+            12'h000: begin
+                shadow_ctrl = {28'h0, data[3:0]};
+                model.set_prediction(data[0] ? PREDICT_ON : PREDICT_OFF, now() + 4);
+            end
+            12'h004: shadow_interval = data[23:0];
+            default: ;
+        endcase
+    endfunction
+
+    task automatic ahb_write(logic [11:0] addr, logic [31:0] data, bit expect_error = 0,
+                             logic [2:0] size = 3'b010);
+        bit          error;
+        bit          aborted;
+        logic [31:0] rdata;
+        if ((addr[11:2] == 10'h000) && (size == 3'b010)) begin
+            model.set_prediction(PREDICT_UNKNOWN, 0);
+        end
+        ahb_transfer(1'b1, addr, size, data, error, rdata, aborted);
+        if (aborted) begin
+            bench_fail($sformatf("write of 0x%03h aborted", addr));
+        end else if (error != expect_error) begin
+            bench_fail($sformatf("write of 0x%03h size %0d: response %s, expected %s", addr, size,
+                                 error ? "ERROR" : "OKAY", expect_error ? "ERROR" : "OKAY"));
+        end
+        if (!error && (size == 3'b010)) begin
+            note_write(addr, data);
+        end else if (addr[11:2] == 10'h000) begin
+            model.set_prediction(shadow_ctrl[0] ? PREDICT_ON : PREDICT_OFF, now() + 4);
+        end
+    endtask
+
+    task automatic ahb_read(logic [11:0] addr, output logic [31:0] data, output bit error,
+                            input logic [2:0] size = 3'b010);
+        bit aborted;
+        ahb_transfer(1'b0, addr, size, 32'h0, error, data, aborted);
+        if (aborted) begin
+            bench_fail($sformatf("read of 0x%03h aborted", addr));
+        end
+    endtask
+
+    task automatic ahb_expect(logic [11:0] addr, logic [31:0] expected, logic [31:0] mask = 32'hFFFF_FFFF);
+        logic [31:0] data;
+        bit          error;
+        ahb_read(addr, data, error);
+        if (error) begin
+            bench_fail($sformatf("read of 0x%03h: ERROR response, expected OKAY", addr));
+        end else if ((data & mask) !== (expected & mask)) begin
+            bench_fail($sformatf("hrdata at 0x%03h: expected %h, actual %h", addr, expected & mask, data & mask));
+        end
+    endtask
+
+    task automatic ahb_expect_error(logic [11:0] addr, logic [2:0] size = 3'b010);
+        logic [31:0] data;
+        bit          error;
+        ahb_read(addr, data, error, size);
+        if (!error) begin
+            bench_fail($sformatf("read of 0x%03h size %0d: OKAY response, expected ERROR", addr, size));
+        end
+    endtask
+
+    task automatic hclk_wait(int cycles);
+        repeat (cycles) begin
+            @(negedge hclk);
+        end
+    endtask
+
+    // Waits until the resend after a reset has ended
+    task automatic wait_resend();
+        logic [31:0] status;
+        bit          error;
+        for (int i = 0; i < 200; i++) begin
+            ahb_read(12'h008, status, error);
+            if (!error && (status[1:0] == 2'b00)) begin
+                return;
+            end
+        end
+        bench_fail("STATUS shows reset or resend for 200 reads");
+    endtask
+
+    task automatic fabric_reset(int cycles = 3);
+        hresetn_level = 1'b0;
+        model.set_prediction(PREDICT_UNKNOWN, 0);
+        hclk_wait(cycles);
+        hresetn_level   = 1'b1;
+        shadow_ctrl     = 32'h0000_000F;
+        shadow_interval = 24'h10_0000;
+        hclk_wait(1);
+    endtask
+
+    // ========================================================================
+    // Counters
+    // ========================================================================
+
+    int unsigned count_offset [8];
+    int unsigned count_disabled_at [8];
+    bit          count_paused;
+
+    function automatic void counters_cleared();
+        for (int n = 0; n < 8; n++) begin
+            count_offset[n]      = 0;
+            count_disabled_at[n] = 0;
+        end
+        count_paused = 0;
+    endfunction
+
+    function automatic void counters_paused();
+        for (int n = 0; n < 8; n++) begin
+            count_disabled_at[n] = model.events[n];
+        end
+        count_paused = 1;
+    endfunction
+
+    function automatic void counters_resumed();
+        for (int n = 0; n < 8; n++) begin
+            count_offset[n] += model.events[n] - count_disabled_at[n];
+        end
+        count_paused = 0;
+    endfunction
+
+    // Exact check at a quiet point; counter 7 has no port-side model
+    task automatic check_counters(int last);
+        for (int n = 0; n <= last; n++) begin
+            logic [31:0] expected;
+            expected = (count_paused ? count_disabled_at[n] : model.events[n]) - count_offset[n];
+            ahb_expect(12'h040 + 12'(4 * n), expected);
+        end
+    endtask
+
+    // ========================================================================
+    // Prediction probe
+    // ========================================================================
+
+    // First age after everything committed so far
+    function automatic logic [7:0] fresh_age();
+        return model.have_commit ? model.last_commit_age + 8'd1 : 8'd10;
+    endfunction
+
+    // Slot 0 store and slot 1 load in one bank at other words: with
+    // predictions on, the load waits for slot 0.
+    task automatic prediction_probe(bit expect_wait);
+        logic [7:0] store_age;
+        store_age = fresh_age();
+        put_dispatch(0, 1'b1, 12'h3A2, store_age);
+        put_dispatch(1, 1'b0, 12'h7C2, store_age + 8'd1);
+        tick(3);
+        if ((seen.pred_valid !== 2'b11) || (seen.pred_wait[1] !== expect_wait) ||
+            (expect_wait && (seen.pred_store_age[1] !== store_age))) begin
+            bench_fail($sformatf("prediction probe: pred_valid %b pred_wait %b age1 %0d, expected wait %0b on %0d",
+                                 seen.pred_valid, seen.pred_wait, seen.pred_store_age[1], expect_wait, store_age));
+        end
+        put_squash(store_age);
+        tick(4);
+    endtask
+
+    // ========================================================================
+    // Workload
+    // ========================================================================
+
+    task automatic run_workload();
+        logic [39:3] pool [48];
+        logic [39:3] recent_line [8];
+        logic [7:0]  recent_mask [8];
+        logic [7:0]  base;
+        int          measured;
+        int          warmup;
+        int          results;
+        int          drains;
+        int          total;
+        int          reads_done;
+        real         start_ns;
+        real         end_ns;
+
+        foreach (pool[i]) begin
+            pool[i] = {$urandom(), $urandom()};
+        end
+        foreach (recent_line[i]) begin
+            recent_line[i] = pool[i];
+            recent_mask[i] = 8'hFF;
+        end
+        drn_ready_level = 1'b1;
+        core_reset();
+        base     = 8'h10;
+        warmup   = 40;
+        measured = 2400;
+        total    = warmup + measured + 3;
+        results  = 0;
+        drains   = 0;
+
+        fork
+            begin
+                for (int k = 0; k < total + 8; k++) begin
+                    logic [7:0] store_age;
+                    store_age = base + 8'(3 * k);
+
+                    // one store group ahead: the store and one load of cycle k + 3
+                    if (k + 3 < total) begin
+                        put_dispatch(0, 1'b1, 12'h100 + 12'(4 * (k % 16)), store_age + 8'd9);
+                        put_dispatch(1, 1'b0, 12'h202 + 12'(4 * (k % 16)), store_age + 8'd10);
+                    end
+
+                    if ((k >= 3) && (k < total)) begin
+                        logic [39:3] line;
+                        logic [7:0]  mask;
+                        line = pool[$urandom() % 48];
+                        mask = ($urandom() % 4 == 0) ? 8'h0F << (4 * ($urandom() % 2)) : 8'hFF;
+                        put_store(line, mask, store_age, 12'h100 + 12'(4 * (k % 16)));
+                        put_data(store_age, {$urandom(), $urandom()});
+                        for (int p = 0; p < 2; p++) begin
+                            logic [39:3] load_line;
+                            logic [7:0]  load_mask;
+                            int          pick;
+                            pick = $urandom() % 100;
+                            if (pick < 20) begin
+                                load_line = line;
+                                load_mask = (p == 0) ? mask : 8'h03;
+                            end else if (pick < 40) begin
+                                int back;
+                                back      = $urandom() % 8;
+                                load_line = recent_line[back];
+                                load_mask = recent_mask[back] & 8'h3C;
+                                if (load_mask == 8'h00) begin
+                                    load_mask = 8'h01;
+                                end
+                            end else begin
+                                load_line = pool[$urandom() % 48];
+                                load_mask = 8'hFF >> ($urandom() % 8);
+                            end
+                            put_load(p, load_line, load_mask, store_age + 8'(1 + p),
+                                     12'h202 + 12'(4 * ((k + p) % 16)), ($urandom() % 2) == 1);
+                        end
+                        for (int i = 7; i > 0; i--) begin
+                            recent_line[i] = recent_line[i - 1];
+                            recent_mask[i] = recent_mask[i - 1];
+                        end
+                        recent_line[0] = line;
+                        recent_mask[0] = mask;
+                    end
+
+                    // commit what was issued three cycles ago
+                    if ((k >= 6) && (k < total + 3)) begin
+                        put_commit(base + 8'(3 * (k - 3) + 2));
+                    end
+
+                    tick();
+
+                    if (k == 3 + warmup) begin
+                        start_ns = $realtime;
+                        $display("FIGURE workload_start_ns %0.1f", start_ns);
+                    end
+                    if ((k > 3 + warmup) && (k <= 3 + warmup + measured)) begin
+                        results += int'(seen.fwd[0].valid) + int'(seen.fwd[1].valid);
+                        drains  += int'(seen.drn_valid && drive.drn_ready);
+                    end
+                    if (k == 3 + warmup + measured) begin
+                        end_ns = $realtime;
+                        $display("FIGURE workload_end_ns %0.1f", end_ns);
+                    end
+                end
+            end
+            begin
+                // counter reads in the fabric domain, bounded by the port-side events
+                reads_done = 0;
+                hclk_wait(20);
+                while (now() < reset_release_cycle + total) begin
+                    logic [31:0] value;
+                    bit          error;
+                    int unsigned low;
+                    int unsigned high;
+                    low = model.events[0];
+                    ahb_read(12'h040, value, error);
+                    high = model.events[0];
+                    if (error) begin
+                        bench_fail("COUNT0 read during the workload: ERROR response");
+                    end else if ((value + 32'd12 < low) || (value > high + 32'd4)) begin
+                        bench_fail($sformatf("COUNT0 snapshot %0d outside %0d..%0d", value, low, high));
+                    end
+                    reads_done++;
+                    hclk_wait(30);
+                    ahb_expect(12'h008, 32'h0);
+                    hclk_wait(30);
+                end
+            end
+        join
+
+        tick(20);
+        $display("FIGURE cycles %0d", measured);
+        $display("FIGURE load_results_per_cycle %0.6f", real'(results) / real'(measured));
+        $display("FIGURE drains_per_cycle %0.6f", real'(drains) / real'(measured));
+        if (results != 2 * measured) begin
+            bench_fail($sformatf("workload gave %0d load results in %0d cycles", results, measured));
+        end
+        if (drains < measured - 2) begin
+            bench_fail($sformatf("workload drained %0d stores in %0d cycles", drains, measured));
+        end
+    endtask
+
+    // ========================================================================
+    // Random traffic against the model
+    // ========================================================================
+
+    task automatic run_core_model(mdu_core_model core, int cycles, bit dispatch);
+        for (int i = 0; i < cycles; i++) begin
+            stage = core.plan(now() + 1, dispatch);
+            tick();
+            core.observe(now(), seen);
+        end
+    endtask
+
+    // Stops dispatch and lets every operation commit and drain
+    task automatic settle_core_model(mdu_core_model core);
+        int guard;
+        guard = 0;
+        core.squash_permille = 0;
+        while ((core.ops.size() != 0) && (guard < 3000)) begin
+            stage = core.plan(now() + 1, 0);
+            tick();
+            core.observe(now(), seen);
+            guard++;
+        end
+        if (core.ops.size() != 0) begin
+            bench_fail($sformatf("%0d operations never committed, oldest %s", core.ops.size(),
+                                 core.describe_oldest()));
+        end
+        drn_ready_level = 1'b1;
+        tick(30);
+        if (model.sab_count() != 0) begin
+            bench_fail($sformatf("%0d committed stores never drained", model.sab_count()));
+        end
+    endtask
+
+    task automatic random_counter_reads(int reads, int last_cycle);
+        for (int i = 0; (i < reads) && (now() < last_cycle); i++) begin
+            logic [31:0] value;
+            bit          error;
+            int unsigned low;
+            int unsigned high;
+            int          n;
+            n    = (i % 2 == 0) ? 0 : 4;
+            low  = model.events[n];
+            ahb_read(12'h040 + 12'(4 * n), value, error);
+            high = model.events[n];
+            if (error) begin
+                bench_fail($sformatf("COUNT%0d read: ERROR response", n));
+            end else if ((value + 32'd12 < low) || (value > high + 32'd4)) begin
+                bench_fail($sformatf("COUNT%0d snapshot %0d outside %0d..%0d", n, value, low, high));
+            end
+            for (int gap = 10 + ($urandom() % 40); (gap > 0) && (now() < last_cycle); gap--) begin
+                hclk_wait(1);
+            end
+        end
+    endtask
+
+    task automatic run_random(int seed);
+        mdu_core_model core;
+        int            cycles;
+
+        core   = new(model);
+        cycles = 4000;
+        if (seed == 2) begin
+            core.squash_permille     = 15;
+            core.drain_ready_percent = 50;
+            core.bypass_percent      = 80;
+        end
+        if (seed == 3) begin
+            core.store_percent       = 50;
+            core.drain_ready_percent = 95;
+        end
+
+        drn_ready_level = 1'b1;
+        core_reset();
+        core.restart(now() + 1);
+        sweep_wait();
+        if (seed == 3) begin
+            ahb_write(12'h000, 32'h0000_000C);
+        end
+
+        fork
+            run_core_model(core, cycles, 1);
+            random_counter_reads(40, now() + cycles - 100);
+        join
+        settle_core_model(core);
+        $display("random seed %0d: %0d loads, %0d stores, %0d flushes, %0d squashes, %0d commits",
+                 seed, core.loads_issued, core.stores_resolved, core.flushes_taken, core.squashes_sent,
+                 core.commits_sent);
+        if ((core.loads_issued < 1000) || (core.stores_resolved < 300) || (core.flushes_taken == 0)) begin
+            bench_fail("random traffic too thin to judge");
+        end
+    endtask
+
+    // ========================================================================
+    // Forwarding cases: R2, R5, R1
+    // ========================================================================
+
+    task automatic run_forward();
+        logic [39:3] line_a;
+        logic [39:3] line_b;
+        logic [63:0] data_a;
+        logic [63:0] data_b;
+        int          drains;
+
+        line_a = 37'h01_2345_6780;
+        line_b = 37'h01_2345_6781;
+        data_a = 64'h8877_6655_4433_2211;
+        data_b = 64'hF0E0_D0C0_B0A0_9080;
+        drn_ready_level = 1'b1;
+
+        // R2: store, its data and a younger overlapping bypass load in one cycle
+        core_reset();
+        dispatch_stores(8'd10, 2, 12'h111);
+        put_store(line_a, 8'h0F, 8'd10, 12'h111);
+        put_data(8'd10, data_a);
+        put_load(0, line_a, 8'h06, 8'd12, 12'h222, 1'b1);
+        put_load(1, line_a, 8'h30, 8'd13, 12'h223, 1'b1);
+        tick();
+        put_store(line_b, 8'hF0, 8'd11, 12'h111);
+        put_load(0, line_b, 8'hFF, 8'd14, 12'h224, 1'b1);
+        put_load(1, line_a, 8'h0C, 8'd15, 12'h225, 1'b0);
+        tick();
+        put_data(8'd11, data_b);
+        put_load(0, line_b, 8'hF0, 8'd16, 12'h226, 1'b1);
+        put_load(1, line_a, 8'h00, 8'd16, 12'h227, 1'b1);
+        tick();
+        expect_result(0, 1, 1, 0, byte_lanes(data_a, 8'h06), "R2 same-cycle store and load");
+        expect_result(1, 1, 0, 0, 64'h0, "R2 load beside the store bytes");
+        expect_flush(0, 0, "R2");
+        tick();
+        expect_result(0, 1, 0, 1, 64'h0, "store data one cycle after the load");
+        expect_result(1, 1, 1, 0, byte_lanes(data_a, 8'h0C), "main queue load behind the store");
+        expect_flush(0, 0, "R2");
+        tick();
+        expect_result(0, 1, 1, 0, byte_lanes(data_b, 8'hF0), "store data in the same cycle as the load");
+        expect_result(1, 1, 0, 0, 64'h0, "load with a zero mask");
+        expect_flush(0, 0, "R2");
+        put_commit(8'd16);
+        tick(12);
+
+        // R5: commit at the earliest legal cycle after a violating check
+        core_reset();
+        dispatch_stores(8'd20, 1, 12'h131);
+        put_load(0, line_a, 8'hF0, 8'd21, 12'h232, 1'b1);
+        tick();
+        drn_ready_level = 1'b0;
+        put_store(line_a, 8'hF0, 8'd20, 12'h131);
+        put_data(8'd20, data_a);
+        tick(3);
+        expect_flush(1, 8'd21, "R5 violating store check");
+        put_commit(8'd20);
+        put_load(0, line_a, 8'hF0, 8'd21, 12'h232, 1'b1);
+        tick(3);
+        expect_result(0, 1, 1, 0, byte_lanes(data_a, 8'hF0), "R5 re-issued load after the commit");
+        expect_flush(0, 0, "R5");
+        put_commit(8'd21);
+        drn_ready_level = 1'b1;
+        drains = 0;
+        for (int i = 0; i < 12; i++) begin
+            tick();
+            if (seen.drn_valid && drive.drn_ready) begin
+                drains++;
+            end
+        end
+        if (drains != 1) begin
+            bench_fail($sformatf("R5: %0d drains of one committed store", drains));
+        end
+
+        // R1: a committed store held by drn_ready low while 140 loads commit
+        core_reset();
+        dispatch_stores(8'd10, 1, 12'h141);
+        drn_ready_level = 1'b0;
+        put_store(line_a, 8'hFF, 8'd10, 12'h141);
+        put_data(8'd10, data_a);
+        tick(3);
+        put_commit(8'd10);
+        tick();
+        for (int j = 0; j < 73; j++) begin
+            if (j < 70) begin
+                put_load(0, line_b + 37'(2 + j % 5), 8'hFF, 8'(11 + 2 * j), 12'h300, 1'b0);
+                put_load(1, line_b + 37'(9 + j % 3), 8'h0F, 8'(12 + 2 * j), 12'h304, 1'b1);
+            end
+            if (j >= 3) begin
+                put_commit(8'(12 + 2 * (j - 3)));
+            end
+            tick();
+        end
+        tick(2);
+        put_load(0, line_a, 8'hFF, 8'd151, 12'h308, 1'b1);
+        put_load(1, line_a, 8'h3C, 8'd152, 12'h30C, 1'b0);
+        tick(3);
+        expect_result(0, 1, 1, 0, data_a, "R1 load after 140 commits");
+        expect_result(1, 1, 1, 0, byte_lanes(data_a, 8'h3C), "R1 partial-width load after 140 commits");
+        put_commit(8'd152);
+        tick(2);
+
+        // a squash whose age range wraps onto the held store must not remove it
+        put_squash(8'd153);
+        tick(4);
+        drn_ready_level = 1'b1;
+        drains = 0;
+        for (int i = 0; i < 12; i++) begin
+            tick();
+            if (seen.drn_valid && drive.drn_ready) begin
+                drains++;
+                if (seen.drn_data !== data_a) begin
+                    bench_fail("R1: drained data");
+                end
+            end
+        end
+        if (drains != 1) begin
+            bench_fail($sformatf("R1: %0d drains of the held store, expected 1", drains));
+        end
+    endtask
+
+    // ========================================================================
+    // Flush cases: R4, R3
+    // ========================================================================
+
+    task automatic r4_case(int squash_cycle, logic [7:0] squash_age, bit second_load, bit expect_valid,
+                           logic [7:0] expect_age);
+        logic [39:3] line;
+        line = 37'h00_0000_4440;
+        core_reset();
+        dispatch_stores(8'd10, 1, 12'h151);
+        put_load(0, line, 8'hFF, 8'd20, 12'h251, 1'b1);
+        if (second_load) begin
+            put_load(1, line, 8'h01, 8'd25, 12'h252, 1'b1);
+        end
+        tick();
+        put_store(line, 8'h01, 8'd10, 12'h151);
+        put_data(8'd10, 64'h55);
+        for (int c = 1; c <= 3; c++) begin
+            if (c == squash_cycle) begin
+                put_squash(squash_age);
+            end
+            tick();
+            if ((c < 3) && seen.flush_valid) begin
+                bench_fail($sformatf("R4: flush in cycle %0d of the store check", c));
+            end
+        end
+        expect_flush(expect_valid, expect_age, $sformatf("R4 squash in cycle %0d", squash_cycle));
+        tick();
+        expect_flush(0, 0, "R4 one flush only");
+        put_commit(8'd10);
+        tick(8);
+    endtask
+
+    // Violating loads at the given distances from one store; the oldest is flushed
+    task automatic select_round(int distances [$]);
+        logic [39:3] line;
+        logic [7:0]  store_age;
+        int          nearest;
+        line      = 37'h1E_0000_0500;
+        store_age = fresh_age() + 8'd8;
+        nearest   = 128;
+        dispatch_stores(store_age, 1, 12'h181);
+        put_load(0, line, 8'hFF, store_age - 8'd5, 12'h281, 1'b1);
+        put_load(1, line, 8'hFF, store_age + 8'd2, 12'h282, 1'b0);
+        tick();
+        put_load(0, line + 37'd1, 8'hFF, store_age + 8'd1, 12'h283, 1'b1);
+        put_load(1, line, 8'h0F, store_age + 8'd3, 12'h284, 1'b1);
+        tick();
+        for (int i = 0; i < distances.size(); i += 2) begin
+            for (int p = 0; (p < 2) && (i + p < distances.size()); p++) begin
+                put_load(p, line, 8'h10 << p, store_age + 8'(distances[i + p]), 12'h285, 1'b1);
+                if (distances[i + p] < nearest) begin
+                    nearest = distances[i + p];
+                end
+            end
+            tick();
+        end
+        put_store(line, 8'hF0, store_age, 12'h181);
+        put_data(store_age, 64'h0);
+        tick(3);
+        expect_flush(nearest < 128, store_age + 8'(nearest),
+                     $sformatf("oldest of %0d violating loads", distances.size()));
+        put_commit(store_age);
+        tick();
+        put_squash(store_age + 8'd1);
+        tick(4);
+    endtask
+
+    task automatic run_flush();
+        logic [39:3] line_a;
+        logic [39:3] line_b;
+        logic [39:3] line_c;
+        logic [39:3] lines [32];
+        int          credits;
+        int          flushes;
+        int          store_cycle [32];
+
+        drn_ready_level = 1'b1;
+        line_a = 37'h1F_0000_0100;
+        line_b = 37'h1F_0000_0200;
+        line_c = 37'h1F_0000_0300;
+
+        // R4: squash in each cycle of a violating store check
+        r4_case(1, 8'd20, 0, 0, 8'd0);
+        r4_case(2, 8'd20, 0, 1, 8'd20);
+        r4_case(3, 8'd20, 0, 1, 8'd20);
+        r4_case(1, 8'd22, 1, 1, 8'd20);
+        r4_case(1, 8'd20, 1, 0, 8'd0);
+
+        // oldest-load select across distances
+        core_reset();
+        select_round('{126});
+        select_round('{127});
+        select_round('{1, 127});
+        select_round('{126, 5});
+        select_round('{100, 17, 16});
+        select_round('{127, 96, 31, 32});
+        select_round('{3, 127, 65, 64});
+        select_round('{112, 80, 48, 15});
+        select_round('{120, 104, 88, 72, 56, 40, 24, 8});
+        select_round('{22, 33, 44, 66, 77, 99, 119, 121});
+        select_round('{63, 127, 95, 111, 79, 47});
+        for (int round = 0; round < 24; round++) begin
+            int distances [$];
+            for (int i = 0; i < 1 + ($urandom() % 10); i++) begin
+                distances.push_back(4 + ($urandom() % 124));
+            end
+            select_round(distances);
+        end
+        select_round('{});
+
+        // R3: flushed-range loads in cycles 1 to 3, then every credit
+        core_reset();
+        credits = 0;
+        dispatch_stores(8'd10, 1, 12'h161);
+        put_load(0, line_a, 8'h0F, 8'd20, 12'h261, 1'b1);
+        credits++;
+        tick();
+        put_store(line_a, 8'h01, 8'd10, 12'h161);
+        put_data(8'd10, 64'h1234);
+        put_load(1, line_b, 8'hF0, 8'd21, 12'h265, 1'b1);
+        credits++;
+        tick();
+        put_load(0, line_b, 8'hFF, 8'd22, 12'h262, 1'b1);
+        credits++;
+        tick();
+        put_load(0, line_c, 8'hFF, 8'd23, 12'h263, 1'b1);
+        put_load(1, line_c, 8'hFF, 8'd24, 12'h264, 1'b0);
+        credits += 2;
+        tick();
+        expect_flush(1, 8'd20, "R3 store check");
+        expect_result(1, 0, 0, 0, 64'h0, "R3 load of cycle 1 suppressed");
+        credits -= 4;
+        put_commit(8'd10);
+        put_squash(8'd20);
+        tick();
+        expect_result(0, 0, 0, 0, 64'h0, "R3 load of cycle 2 suppressed");
+        tick();
+        expect_result(0, 0, 0, 0, 64'h0, "R3 load of cycle 3 dropped");
+        expect_result(1, 1, 0, 0, 64'h0, "R3 main queue load in the flush cycle");
+        credits--;
+        tick(2);
+        if (model.lq_count() != credits) begin
+            bench_fail($sformatf("R3: load queue holds %0d loads after the flush, %0d credits in use",
+                                 model.lq_count(), credits));
+        end
+
+        // new path: 32 stores and 32 bypass loads, one line each
+        for (int i = 0; i < 32; i++) begin
+            lines[i] = 37'h0A_0000_0000 + 37'(i * 16);
+        end
+        dispatch_stores(8'd20, 32, 12'h171);
+        for (int i = 0; i < 32; i += 2) begin
+            put_load(0, lines[i], 8'hFF, 8'(52 + i), 12'h271, 1'b1);
+            put_load(1, lines[i + 1], 8'hFF, 8'(53 + i), 12'h275, 1'b1);
+            credits += 2;
+            tick();
+        end
+        tick();
+        if ((credits != ENTRIES) || (model.lq_count() != credits)) begin
+            bench_fail($sformatf("R3: load queue holds %0d loads, %0d credits in use", model.lq_count(), credits));
+        end
+
+        // each store flushes the youngest remaining load, so all 32 must be present
+        flushes = int'(model.events[3]);
+        for (int k = 0; k < 32; k++) begin
+            wait_store_ready();
+            put_store(lines[31 - k], 8'h10, 8'(20 + k), 12'h171);
+            put_data(8'(20 + k), 64'(k));
+            if ((k >= 3) && (now() + 1 >= store_cycle[k - 3] + 3)) begin
+                put_commit(8'(20 + k - 3));
+            end
+            tick();
+            store_cycle[k] = now();
+        end
+        tick(4);
+        flushes = int'(model.events[3]) - flushes;
+        credits -= flushes;
+        if ((flushes != 32) || (credits != 0) || (model.lq_count() != 0)) begin
+            bench_fail($sformatf("R3: %0d flushes of 32 loads, %0d credits in use, %0d loads in the model",
+                                 flushes, credits, model.lq_count()));
+        end
+        put_commit(8'd51);
+        tick();
+        put_squash(8'd52);
+        tick(40);
+        if (model.sab_count() != 0) begin
+            bench_fail($sformatf("R3: %0d stores left after commit", model.sab_count()));
+        end
+
+        // squashes in two successive cycles over the same stores, then a full buffer
+        dispatch_stores(8'd60, 33, 12'h191);
+        for (int i = 0; i < 6; i++) begin
+            put_store(line_a + 37'(i), 8'hFF, 8'(60 + i), 12'h191);
+            put_data(8'(60 + i), 64'(i));
+            tick();
+        end
+        tick(3);
+        put_commit(8'd61);
+        put_squash(8'd62);
+        tick();
+        put_squash(8'd62);
+        tick(4);
+        drn_ready_level = 1'b0;
+        for (int i = 0; i < 31; i++) begin
+            wait_store_ready();
+            put_store(line_b + 37'(i), 8'hFF, 8'(62 + i), 12'h191);
+            put_data(8'(62 + i), 64'(i));
+            tick();
+        end
+        tick(3);
+        if (model.sab_count() != 31) begin
+            bench_fail($sformatf("double squash: %0d stores buffered, expected 31", model.sab_count()));
+        end
+        put_commit(8'd92);
+        drn_ready_level = 1'b1;
+        tick(45);
+    endtask
+
+    // ========================================================================
+    // Prediction cases: training, R6, R11
+    // ========================================================================
+
+    // One iteration of a store and its dependent load; returns the flushes seen
+    task automatic loop_iteration(logic [7:0] age, logic [11:0] store_pc, logic [11:0] load_pc,
+                                  logic [39:3] line, output int flushes);
+        bit         wait_given;
+        bit         load_sent;
+        logic [7:0] named;
+        flushes = 0;
+        put_dispatch(0, 1'b1, store_pc, age);
+        put_dispatch(1, 1'b0, load_pc, age + 8'd1);
+        tick(3);
+        wait_given = seen.pred_valid[1] && seen.pred_wait[1];
+        named      = seen.pred_store_age[1];
+        if (wait_given && (named != age)) begin
+            bench_fail($sformatf("loop: load waits for age %0d, expected %0d", named, age));
+        end
+        load_sent = 0;
+        if (!wait_given) begin
+            put_load(1, line, 8'hFF, age + 8'd1, load_pc, 1'b1);
+            load_sent = 1;
+        end
+        tick(2);
+        wait_store_ready();
+        put_store(line, 8'hFF, age, store_pc);
+        put_data(age, {age, 56'h0});
+        if (!load_sent) begin
+            put_load(1, line, 8'hFF, age + 8'd1, load_pc, 1'b1);
+        end
+        tick(3);
+        if (seen.flush_valid) begin
+            flushes++;
+            put_load(1, line, 8'hFF, age + 8'd1, load_pc, 1'b1);
+        end
+        put_commit(age);
+        tick(3);
+        put_commit(age + 8'd1);
+        tick();
+    endtask
+
+    // A violation of the pair trains it; both operations then commit
+    task automatic train_pair(logic [11:0] store_pc, logic [11:0] load_pc, logic [39:3] line);
+        logic [7:0] age;
+        age = fresh_age();
+        put_dispatch(0, 1'b1, store_pc, age);
+        tick(3);
+        put_load(0, line, 8'hFF, age + 8'd1, load_pc, 1'b1);
+        tick();
+        put_store(line, 8'h01, age, store_pc);
+        put_data(age, 64'h0);
+        tick(3);
+        expect_flush(1, age + 8'd1, "training violation");
+        put_commit(age);
+        put_load(0, line, 8'hFF, age + 8'd1, load_pc, 1'b1);
+        tick(3);
+        put_commit(age + 8'd1);
+        tick(24);
+    endtask
+
+    // Store, then a load one cycle later; the store is in slot 0 or slot 1
+    task automatic pair_probe(logic [11:0] store_pc, logic [11:0] load_pc, bit store_slot, bit expect_wait,
+                              string what);
+        logic [7:0] age;
+        age = fresh_age();
+        if (store_slot) begin
+            put_dispatch(0, 1'b0, {store_pc[11:4] ^ 8'h77, 2'b01, store_pc[1:0] + 2'd2}, age);
+            put_dispatch(1, 1'b1, store_pc, age + 8'd1);
+        end else begin
+            put_dispatch(0, 1'b1, store_pc, age + 8'd1);
+        end
+        tick();
+        put_dispatch(0, 1'b0, load_pc, age + 8'd2);
+        tick(3);
+        if ((seen.pred_wait[0] !== expect_wait) || (expect_wait && (seen.pred_store_age[0] !== age + 8'd1))) begin
+            bench_fail($sformatf("%s: pred_wait %0b on %0d, expected %0b on %0d", what, seen.pred_wait[0],
+                                 seen.pred_store_age[0], expect_wait, age + 8'd1));
+        end
+        put_squash(age);
+        tick(4);
+    endtask
+
+    task automatic check_pair_tables();
+        logic [11:0] store_pcs [8];
+        logic [11:0] load_pcs [8];
+
+        for (int i = 0; i < 8; i++) begin
+            store_pcs[i] = {8'h5A, 2'(i / 4), 2'(i % 4)};
+            load_pcs[i]  = {8'h3C, 2'(i / 4), 2'((i + 1) % 4)};
+        end
+        for (int i = 0; i < 8; i++) begin
+            train_pair(store_pcs[i], load_pcs[i], 37'h06_0000_0100 + 37'(i));
+        end
+        for (int i = 0; i < 8; i++) begin
+            pair_probe(store_pcs[i], load_pcs[i], 1'b0, 1'b1, $sformatf("trained pair %0d", i));
+            pair_probe(store_pcs[i], load_pcs[i], 1'b1, 1'b1, $sformatf("trained pair %0d, store in slot 1", i));
+            pair_probe(store_pcs[i], load_pcs[(i + 3) % 8], 1'b0, 1'b0, $sformatf("pair %0d against pair %0d", i, (i + 3) % 8));
+        end
+
+        // one word per load PC: valid, confidence zero, store PC, load PC
+        for (int i = 0; i < 8; i++) begin
+            ahb_write(12'h00C, {23'h0, load_pcs[i][8:0]});
+            ahb_expect(12'h010, {1'b1, 3'b000, store_pcs[i], 4'h0, load_pcs[i]});
+            ahb_expect(12'h014, 32'h0);
+        end
+        for (int bank = 0; bank < 4; bank++) begin
+            ahb_write(12'h00C, {23'h0, 7'h72, 2'(bank)});
+            ahb_expect(12'h010, 32'h0);
+            ahb_expect(12'h014, 32'h0);
+        end
+    endtask
+
+    task automatic run_predict();
+        logic [11:0] store_pc;
+        logic [11:0] load_pc;
+        logic [39:3] line;
+        int          flushes;
+        int          late_flushes;
+
+        store_pc = 12'h5A1;
+        load_pc  = 12'h3C6;
+        line     = 37'h02_0000_0040;
+        drn_ready_level = 1'b1;
+        core_reset();
+        sweep_wait();
+
+        // the violation table reads zero after the reset sweep
+        ahb_write(12'h00C, {23'h0, load_pc[8:0]});
+        ahb_expect(12'h010, 32'h0);
+        ahb_expect(12'h014, 32'h0);
+
+        // a violation trains the pair
+        put_dispatch(0, 1'b1, store_pc, 8'd10);
+        put_dispatch(1, 1'b0, load_pc, 8'd11);
+        tick(3);
+        if (seen.pred_wait[1]) begin
+            bench_fail("load waits before any training");
+        end
+        put_load(0, line, 8'h0F, 8'd11, load_pc, 1'b1);
+        tick(2);
+        put_store(line, 8'h03, 8'd10, store_pc);
+        put_data(8'd10, 64'hABCD);
+        tick(3);
+        expect_flush(1, 8'd11, "training violation");
+        put_commit(8'd10);
+        put_load(0, line, 8'h0F, 8'd11, load_pc, 1'b1);
+        tick(3);
+        put_commit(8'd11);
+        tick(100);
+
+        // the violation table word of the load PC is written
+        ahb_write(12'h00C, {23'h0, load_pc[8:0]});
+        ahb_expect(12'h010, {1'b1, 3'b000, store_pc, 4'h0, load_pc});
+        ahb_expect(12'h014, 32'h0);
+
+        // trained pair: the load waits for the store dispatched before it
+        put_dispatch(0, 1'b1, store_pc, 8'd20);
+        tick();
+        put_dispatch(0, 1'b0, load_pc, 8'd21);
+        tick(3);
+        if (!seen.pred_valid[0] || !seen.pred_wait[0] || (seen.pred_store_age[0] != 8'd20)) begin
+            bench_fail($sformatf("trained load: pred_wait %b age %0d, expected wait on 20",
+                                 seen.pred_wait, seen.pred_store_age[0]));
+        end
+        put_store(line, 8'h03, 8'd20, store_pc);
+        put_data(8'd20, 64'h1111);
+        put_load(1, line, 8'h0F, 8'd21, load_pc, 1'b1);
+        tick(3);
+        expect_flush(0, 0, "trained load issued with its store");
+        put_commit(8'd21);
+        tick(3);
+
+        // R6: dispatched store, squash, then a load of the same set
+        put_dispatch(0, 1'b1, store_pc, 8'd30);
+        tick(3);
+        put_squash(8'd30);
+        tick(3);
+        put_dispatch(0, 1'b0, load_pc, 8'd30);
+        tick(3);
+        if (seen.pred_wait[0]) begin
+            bench_fail($sformatf("R6: load waits for squashed store age %0d", seen.pred_store_age[0]));
+        end
+        put_squash(8'd30);
+        tick(4);
+
+        // R6: store resolves one, two, zero cycles and one cycle before the lookup
+        for (int offset = -1; offset <= 2; offset++) begin
+            logic [7:0] store_age;
+            store_age = 8'(40 + 4 * (offset + 1));
+            put_dispatch(0, 1'b1, store_pc, store_age);
+            tick(3);
+            if (offset < 0) begin
+                put_store(line, 8'h03, store_age, store_pc);
+                put_data(store_age, 64'h2222);
+                tick();
+            end
+            put_dispatch(0, 1'b0, load_pc, store_age + 8'd1);
+            if (offset == 0) begin
+                put_store(line, 8'h03, store_age, store_pc);
+                put_data(store_age, 64'h2222);
+            end
+            tick();
+            if (offset == 1) begin
+                put_store(line, 8'h03, store_age, store_pc);
+                put_data(store_age, 64'h2222);
+            end
+            tick();
+            if (offset == 2) begin
+                put_store(line, 8'h03, store_age, store_pc);
+                put_data(store_age, 64'h2222);
+            end
+            tick();
+            if ((offset <= 0) && seen.pred_wait[0]) begin
+                bench_fail($sformatf("R6: load waits for a store that resolved %0d cycles before the lookup",
+                                     -offset));
+            end
+            put_load(0, line, 8'h0F, store_age + 8'd1, load_pc, 1'b1);
+            tick(3);
+            expect_flush(0, 0, "R6 load behind its store");
+            put_commit(store_age + 8'd1);
+            tick(3);
+        end
+
+        // pairs in every bank, two to a table word
+        check_pair_tables();
+
+        // R11: store in slot 0 and dependent load in slot 1 of one bank
+        late_flushes = 0;
+        for (int k = 0; k < 30; k++) begin
+            loop_iteration(fresh_age(), 12'h105, 12'h2A5, line + 37'(k % 4), flushes);
+            if (k >= 5) begin
+                late_flushes += flushes;
+            end
+        end
+        $display("FIGURE r11_flushes_per_iteration %0.6f", real'(late_flushes) / 25.0);
+        if (late_flushes != 0) begin
+            bench_fail($sformatf("R11: %0d flushes in 25 trained iterations", late_flushes));
+        end
+
+        // the same loop across two banks relies on training alone
+        late_flushes = 0;
+        for (int k = 0; k < 30; k++) begin
+            loop_iteration(fresh_age(), 12'h109, 12'h2AE, line + 37'(k % 4), flushes);
+            if (k >= 5) begin
+                late_flushes += flushes;
+            end
+        end
+        $display("FIGURE trained_loop_flushes_per_iteration %0.6f", real'(late_flushes) / 25.0);
+        if (late_flushes != 0) begin
+            bench_fail($sformatf("trained loop: %0d flushes in 25 iterations", late_flushes));
+        end
+    endtask
+
+    // ========================================================================
+    // Resets: R8, each reset alone in traffic, first access after each
+    // ========================================================================
+
+    task automatic first_core_access();
+        logic [39:3] line;
+        line = 37'h03_0000_0010;
+        put_load(0, line, 8'hFF, 8'd1, 12'h401, 1'b1);
+        put_dispatch(0, 1'b1, 12'h402, 8'd2);
+        tick();
+        if (reset_release_cycle + 1 != now()) begin
+            bench_fail("first access not in the first cycle after reset");
+        end
+        tick(2);
+        expect_result(0, 1, 0, 0, 64'h0, "load in the first cycle after reset");
+        if (seen.pred_valid !== 2'b01) begin
+            bench_fail("no prediction for the dispatch in the first cycle after reset");
+        end
+        wait_store_ready();
+        put_store(line, 8'h0F, 8'd2, 12'h402);
+        put_data(8'd2, 64'h77);
+        tick(3);
+        put_commit(8'd2);
+        tick(10);
+    endtask
+
+    task automatic run_reset();
+        mdu_core_model core;
+        logic [39:3]   line;
+        logic [31:0]   value;
+        bit            error;
+
+        line = 37'h04_0000_0020;
+        drn_ready_level = 1'b1;
+
+        // first access after the core reset
+        core_reset();
+        first_core_access();
+
+        // R8: core reset alone with the buffers half full
+        dispatch_stores(8'd10, 16, 12'h411);
+        drn_ready_level = 1'b0;
+        for (int i = 0; i < 16; i++) begin
+            wait_store_ready();
+            put_store(line + 37'(i), 8'hFF, 8'(10 + i), 12'h411);
+            if (i < 12) begin
+                put_data(8'(10 + i), 64'(i + 1));
+            end
+            if (i < 8) begin
+                put_load(0, line + 37'(i + 16), 8'hFF, 8'(40 + 2 * i), 12'h412, 1'b1);
+                put_load(1, line + 37'(i + 32), 8'hFF, 8'(41 + 2 * i), 12'h413, 1'b1);
+            end
+            tick();
+        end
+        put_commit(8'd17);
+        put_load(0, line + 37'd16, 8'hFF, 8'd60, 12'h412, 1'b1);
+        tick();
+        put_load(0, line + 37'd17, 8'hFF, 8'd61, 12'h412, 1'b1);
+        put_dispatch(0, 1'b0, 12'h414, 8'd62);
+        tick(3);
+        if (model.sab_count() != 16) begin
+            bench_fail($sformatf("R8 setup: %0d stores buffered", model.sab_count()));
+        end
+        core_reset(3);
+        drn_ready_level = 1'b1;
+
+        // nothing of the old buffers survives
+        dispatch_stores(8'd100, 2, 12'h421);
+        put_load(0, line, 8'hFF, 8'd104, 12'h422, 1'b1);
+        put_store(line + 37'd16, 8'hFF, 8'd100, 12'h421);
+        put_data(8'd100, 64'h99);
+        tick(3);
+        expect_result(0, 1, 0, 0, 64'h0, "R8 load to a store line from before the reset");
+        expect_flush(0, 0, "R8 store over loads from before the reset");
+        put_commit(8'd104);
+        tick(12);
+        if (model.sab_count() != 0) begin
+            bench_fail("R8: store buffer not empty");
+        end
+
+        // core reset alone in mid-traffic, with fabric transfers going on
+        core = new(model);
+        core.restart(now() + 1);
+        sweep_wait();
+        fork
+            run_core_model(core, 600, 1);
+            random_counter_reads(8, now() + 400);
+        join
+        fork
+            begin
+                rst_n_level = 1'b0;
+                tick(120);
+                rst_n_level = 1'b1;
+                tick();
+                reset_release_cycle = now();
+                model.set_prediction(shadow_ctrl[0] ? PREDICT_ON : PREDICT_OFF, now() + 330);
+                core.restart(now() + 1);
+                first_core_access();
+            end
+            begin
+                hclk_wait(6);
+                ahb_read(12'h040, value, error);
+                if (!error) begin
+                    bench_fail("COUNT0 read during core reset: OKAY response, expected ERROR");
+                end
+                ahb_write(12'h004, 32'h0012_3456, 1'b1);
+                ahb_expect(12'h004, {8'h0, shadow_interval});
+                ahb_expect(12'h008, 32'h1, 32'h1);
+            end
+        join
+
+        // fabric transfer as soon as the core has left reset
+        ahb_read(12'h040, value, error);
+        if (!error && (value > 32'd4)) begin
+            bench_fail($sformatf("COUNT0 after core reset reads %0d", value));
+        end
+        wait_resend();
+        ahb_expect(12'h004, {8'h0, shadow_interval});
+
+        // fabric reset alone while the core keeps running
+        ahb_write(12'h000, 32'h0000_000E);
+        core.restart(now() + 1);
+        sweep_wait();
+        fork
+            run_core_model(core, 700, 1);
+            begin
+                hclk_wait(20);
+                fork
+                    begin
+                        bit          aborted;
+                        logic [31:0] data;
+                        ahb_transfer(1'b0, 12'h040, 3'b010, 32'h0, error, data, aborted);
+                    end
+                    begin
+                        hclk_wait(1);
+                        fabric_reset(3);
+                    end
+                join
+                // first cycle after the fabric reset
+                ahb_expect(12'h008, 32'h0, 32'h1);
+                ahb_read(12'h044, value, error);
+                if (error) begin
+                    bench_fail("COUNT1 read after fabric reset: ERROR response");
+                end
+                ahb_expect(12'h000, 32'h0000_000F);
+                ahb_expect(12'h004, 32'h0010_0000);
+                ahb_expect(12'h00C, 32'h0);
+                ahb_expect(12'h014, 32'h0);
+                ahb_read(12'h040, value, error);
+                if (error) begin
+                    bench_fail("COUNT0 read after fabric reset: ERROR response");
+                end
+                wait_resend();
+                model.set_prediction(PREDICT_ON, now() + 8);
+            end
+        join
+        settle_core_model(core);
+        prediction_probe(1'b1);
+    endtask
+
+    // ========================================================================
+    // Control port: registers, errors, counters, R7
+    // ========================================================================
+
+    // Five results (two hits, one partial), one flush, two drains and a probe
+    task automatic counter_traffic();
+        logic [39:3] line;
+        logic [7:0]  base;
+        line = 37'h05_0000_0040;
+        base = fresh_age();
+        dispatch_stores(base, 2, 12'h511);
+        put_load(0, line, 8'h0F, base + 8'd6, 12'h512, 1'b1);
+        tick();
+        put_store(line, 8'hFF, base, 12'h511);
+        put_data(base, 64'h1);
+        put_load(1, line, 8'h0F, base + 8'd3, 12'h513, 1'b1);
+        tick();
+        put_store(line + 37'd1, 8'hFF, base + 8'd1, 12'h511);
+        put_load(0, line + 37'd1, 8'hFF, base + 8'd4, 12'h514, 1'b1);
+        tick();
+        put_data(base + 8'd1, 64'h2);
+        put_load(0, line + 37'd2, 8'hFF, base + 8'd5, 12'h515, 1'b0);
+        tick();
+        expect_flush(1, base + 8'd6, "counter traffic");
+        put_load(0, line, 8'h0F, base + 8'd6, 12'h512, 1'b1);
+        tick();
+        put_commit(base + 8'd5);
+        tick(2);
+        put_commit(base + 8'd6);
+        tick(2);
+        prediction_probe(shadow_ctrl[0]);
+        tick(20);
+    endtask
+
+    task automatic run_control();
+        logic [31:0] value;
+        bit          error;
+        logic [11:0] unmapped [7];
+
+        unmapped = '{12'h018, 12'h020, 12'h03C, 12'h060, 12'h100, 12'h800, 12'hFFC};
+        drn_ready_level = 1'b1;
+        core_reset();
+        wait_resend();
+
+        // reset values
+        ahb_expect(12'h000, 32'h0000_000F);
+        ahb_expect(12'h004, 32'h0010_0000);
+        ahb_expect(12'h008, 32'h0);
+        ahb_expect(12'h00C, 32'h0);
+        ahb_expect(12'h014, 32'h0);
+        for (int n = 0; n < 8; n++) begin
+            ahb_expect(12'h040 + 12'(4 * n), 32'h0);
+        end
+
+        // read and write every register
+        ahb_write(12'h000, 32'hFFFF_FFF5);
+        ahb_expect(12'h000, 32'h0000_0005);
+        ahb_write(12'h000, 32'h0000_000A);
+        ahb_expect(12'h000, 32'h0000_000A);
+        ahb_write(12'h000, 32'h0000_000F);
+        ahb_expect(12'h000, 32'h0000_000F);
+        ahb_write(12'h004, 32'hFFAB_CDEF);
+        ahb_expect(12'h004, 32'h00AB_CDEF);
+        ahb_write(12'h004, 32'h005A_5A5A);
+        ahb_expect(12'h004, 32'h005A_5A5A);
+        ahb_write(12'h004, 32'h0010_0000);
+        ahb_write(12'h00C, 32'hFFFF_FFFF);
+        ahb_expect(12'h00C, 32'h0000_01FF);
+        ahb_write(12'h00C, 32'h0000_00AA);
+        ahb_expect(12'h00C, 32'h0000_00AA);
+        ahb_write(12'h008, 32'hFFFF_FFFF);
+        ahb_expect(12'h008, 32'h0);
+        ahb_write(12'h014, 32'hFFFF_FFFF);
+        ahb_expect(12'h014, 32'h0);
+        ahb_write(12'h040, 32'hFFFF_FFFF);
+        ahb_expect(12'h040, 32'h0);
+        ahb_write(12'h00F, 32'h0000_0031);
+        ahb_expect(12'h00C, 32'h0000_0031);
+        ahb_expect(12'h00D, 32'h0000_0031);
+        ahb_write(12'h00C, 32'h0000_00AA);
+        ahb_write(12'h002, 32'h0000_000E);
+        ahb_expect(12'h001, 32'h0000_000E);
+        ahb_write(12'h003, 32'h0000_000F);
+        ahb_expect(12'h000, 32'h0000_000F);
+
+        // unmapped addresses read zero and ignore writes
+        foreach (unmapped[i]) begin
+            ahb_write(unmapped[i], 32'hDEAD_BEEF);
+            ahb_expect(unmapped[i], 32'h0);
+        end
+
+        // only word transfers
+        for (int size = 0; size < 8; size++) begin
+            if (size != 2) begin
+                ahb_write(12'h000, 32'h0, 1'b1, 3'(size));
+                ahb_write(12'h00C, 32'h1, 1'b1, 3'(size));
+                ahb_write(12'h100, 32'h1, 1'b1, 3'(size));
+                ahb_expect_error(12'h000, 3'(size));
+                ahb_expect_error(12'h040, 3'(size));
+            end
+        end
+        ahb_expect(12'h000, 32'h0000_000F);
+        ahb_expect(12'h00C, 32'h0000_00AA);
+
+        // back-to-back transfers
+        fork
+            ahb_write(12'h00C, 32'h0000_0123);
+            ahb_expect(12'h00C, 32'h0000_0123);
+            ahb_write(12'h000, 32'h0000_0007);
+            ahb_expect(12'h000, 32'h0000_0007);
+            ahb_expect(12'h040, 32'h0);
+            ahb_write(12'h000, 32'h0000_000F);
+        join
+
+        // counters against the port-side events
+        counters_cleared();
+        counter_traffic();
+        check_counters(6);
+        ahb_expect(12'h05C, 32'h0);
+        ahb_write(12'h000, 32'h0000_0007);
+        counters_paused();
+        counter_traffic();
+        check_counters(6);
+        ahb_write(12'h000, 32'h0000_000F);
+        counters_resumed();
+        counter_traffic();
+        check_counters(6);
+
+        // violation table read through the index and data pair
+        ahb_write(12'h00C, 32'h0000_0112);
+        ahb_read(12'h010, value, error);
+        if (error) begin
+            bench_fail("TABLE_DATA_LO read: ERROR response");
+        end
+
+        // core-side transfers during a core reset
+        fork
+            begin
+                rst_n_level = 1'b0;
+                tick(200);
+                rst_n_level = 1'b1;
+                tick();
+                reset_release_cycle = now();
+                model.set_prediction(shadow_ctrl[0] ? PREDICT_ON : PREDICT_OFF, now() + 330);
+            end
+            begin
+                hclk_wait(6);
+                ahb_expect(12'h008, 32'h1, 32'h1);
+                ahb_write(12'h000, 32'h0000_0003, 1'b1);
+                ahb_write(12'h004, 32'h0000_1000, 1'b1);
+                ahb_expect_error(12'h010);
+                ahb_expect_error(12'h040);
+                ahb_expect_error(12'h05C);
+                ahb_expect(12'h000, 32'h0000_000F);
+                ahb_expect(12'h004, 32'h0010_0000);
+                ahb_write(12'h00C, 32'h0000_0055);
+                ahb_expect(12'h00C, 32'h0000_0055);
+                ahb_expect(12'h014, 32'h0, 32'h0);
+            end
+        join
+        counters_cleared();
+        wait_resend();
+        ahb_expect(12'h008, 32'h0);
+        ahb_expect(12'h040, 32'h0);
+
+        // R7: core reset after one write, with a counter read just before it
+        sweep_wait();
+        ahb_write(12'h000, 32'h0000_000E);
+        prediction_probe(1'b0);
+        fork
+            begin
+                bit          aborted_read;
+                logic [31:0] data;
+                ahb_transfer(1'b0, 12'h040, 3'b010, 32'h0, error, data, aborted_read);
+            end
+            begin
+                hclk_wait(1);
+                core_reset(16);
+            end
+        join
+        counters_cleared();
+        sweep_wait();
+        wait_resend();
+        ahb_expect(12'h000, 32'h0000_000E);
+        prediction_probe(1'b0);
+        ahb_write(12'h000, 32'h0000_000F);
+        prediction_probe(1'b1);
+
+        // R7: core reset after two writes
+        ahb_write(12'h000, 32'h0000_0006);
+        ahb_write(12'h004, 32'h000C_0000);
+        fork
+            begin
+                bit          aborted_read;
+                logic [31:0] data;
+                ahb_transfer(1'b0, 12'h044, 3'b010, 32'h0, error, data, aborted_read);
+            end
+            begin
+                hclk_wait(1);
+                core_reset(16);
+            end
+        join
+        counters_cleared();
+        sweep_wait();
+        wait_resend();
+        ahb_expect(12'h000, 32'h0000_0006);
+        ahb_expect(12'h004, 32'h000C_0000);
+        prediction_probe(1'b0);
+        counter_traffic();
+        ahb_expect(12'h040, 32'h0);
+
+        // R7: fabric reset alone, with a counter read just before it
+        fork
+            begin
+                bit          aborted_read;
+                logic [31:0] data;
+                ahb_transfer(1'b0, 12'h040, 3'b010, 32'h0, error, data, aborted_read);
+            end
+            begin
+                hclk_wait(1);
+                fabric_reset(3);
+            end
+        join
+        ahb_expect(12'h000, 32'h0000_000F);
+        ahb_expect(12'h004, 32'h0010_0000);
+        wait_resend();
+        model.set_prediction(PREDICT_ON, now() + 8);
+        for (int n = 0; n < 8; n++) begin
+            count_offset[n] = model.events[n];
+        end
+        prediction_probe(1'b1);
+        counter_traffic();
+        check_counters(5);
+    endtask
+
+    // ========================================================================
+    // Run selection
+    // ========================================================================
+
+    string test_name;
+    int    seed;
+    real   watchdog_ns;
+
+    initial begin
+        stage               = '0;
+        drive               = '0;
+        rst_n_level         = 1'b0;
+        drn_ready_level     = 1'b1;
+        hresetn_level       = 1'b0;
+        hsel                = 1'b0;
+        haddr               = '0;
+        htrans              = 2'b00;
+        hwrite              = 1'b0;
+        hsize               = 3'b010;
+        hwdata              = '0;
+        ahb_armed           = 0;
+        ahb_next_id         = 0;
+        ahb_epoch           = 0;
+        address_active      = 0;
+        data_active         = 0;
+        bus_ready_prev      = 1;
+        bus_resp_prev       = 0;
+        bus_rdata_prev      = '0;
+        error_first_prev    = 0;
+        wait_cycles         = 0;
+        hreset_low_cycles   = 0;
+        bench_errors        = 0;
+        shadow_ctrl         = 32'h0000_000F;
+        shadow_interval     = 24'h10_0000;
+        reset_release_cycle = 0;
+        counters_cleared();
+        model = new();
+
+        if (!$value$plusargs("test=%s", test_name)) begin
+            test_name = "workload";
+        end
+        if (!$value$plusargs("seed=%d", seed)) begin
+            seed = 1;
+        end
+        void'($urandom(seed));
+
+        // both resets together, then the fabric side settles
+        hclk_wait(4);
+        hresetn_level = 1'b1;
+        hclk_wait(2);
+
+        case (test_name)
+            "workload": run_workload();
+            "random":   run_random(seed);
+            "forward":  run_forward();
+            "flush":    run_flush();
+            "predict":  run_predict();
+            "reset":    run_reset();
+            "control":  run_control();
+            default:    bench_fail({"unknown test ", test_name});
+        endcase
+
+        tick(10);
+        if ((model.errors == 0) && (bench_errors == 0)) begin
+            $display("BENCH PASS");
+        end else begin
+            $display("BENCH FAIL %0d model mismatches, %0d bench checks failed", model.errors, bench_errors);
+        end
+        $finish;
+    end
+
+    // Watchdog
+    initial begin
+        watchdog_ns = 30_000.0;
+        #(watchdog_ns);
+        $display("BENCH FAIL watchdog after %0.0f ns in test %s", watchdog_ns, test_name);
+        $finish;
+    end
+
+endmodule
