@@ -37,7 +37,8 @@ slvt_report = SLVT_INPUT=$(1) openroad -exit -no_init scripts/slvt_report.tcl > 
               || { sed -n '/^SLVT report/,$$p' $@; exit 1; }; tail -n 1 $@
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan place cts route finish test test-slvt early early-synth signoff clean FORCE
+.PHONY: all tech synth floorplan place cts route finish test test-slvt test-checks check-floorplan ci model \
+        early early-synth signoff clean FORCE
 
 all: finish
 
@@ -85,6 +86,7 @@ $(STAMPS)/floorplan.inputs.sha: $(REPORTS)/synth_slvt.txt FORCE
 
 $(BUILD_DIR)/2_floorplan.odb: $(STAMPS)/floorplan.inputs.sha
 	$(call run_logged,$(OPENROAD) flow/floorplan.tcl,floorplan)
+	@scripts/check_stage_log.sh $(LOGS)/floorplan.log || { rm -f $@; exit 1; }
 
 # ----------------------------------------------------------------------------
 # Placement
@@ -98,6 +100,8 @@ $(STAMPS)/place.inputs.sha: $(BUILD_DIR)/2_floorplan.odb FORCE
 
 $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.inputs.sha
 	$(call run_logged,$(OPENROAD) flow/place.tcl,place)
+	@scripts/check_stage_log.sh $(LOGS)/place.log || { rm -f $@; exit 1; }
+	@cat $(REPORTS)/place.txt
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -151,7 +155,43 @@ $(REPORTS)/final_slvt.txt: $(BUILD_DIR)/6_final.odb scripts/slvt_report.tcl
 # Tests and sign-off
 # ----------------------------------------------------------------------------
 
-test: test-slvt
+test: test-slvt test-checks
+
+# The stage log check must fail on a constraint that matches nothing and on
+# an unconstrained endpoint, and pass on a clean log
+test-checks:
+	@for case in unmatched unconstrained; do \
+	    scripts/check_stage_log.sh tests/cases/stage_log_$$case.log > /dev/null; status=$$?; \
+	    if [ $$status -ne 1 ]; then echo "test-checks: stage_log_$$case.log gave exit $$status"; exit 1; fi; \
+	    echo "test-checks: tests/cases/stage_log_$$case.log fails, as it must"; \
+	done
+	@scripts/check_stage_log.sh tests/cases/stage_log_clean.log
+	@echo "test-checks: tests/cases/stage_log_clean.log passes"
+
+# The floorplan check must pass on the placed design and catch each planted
+# fault on its own item
+FLOORPLAN_FAULTS := pin_moved:pins macro_rotated:macros cell_in_keepout:keepout_cells unit_moved:unit_placement \
+                    chain_mixed:scan_chains chain_on_sync:scan_chains wire_on_m8:routing_layers
+
+check-floorplan: $(BUILD_DIR)/3_place.odb
+	openroad -exit -no_init scripts/check_floorplan.tcl
+	@for case in $(FLOORPLAN_FAULTS); do fault=$${case%%:*}; item=$${case##*:}; \
+	  FAULT=$$fault OUTPUT=$(BUILD_DIR)/fault_$$fault.odb openroad -exit -no_init tests/cases/floorplan_faults.tcl \
+	      > $(LOGS)/fault_$$fault.log 2>&1 || { echo "check-floorplan: fault $$fault not planted"; exit 1; }; \
+	  CHECK_PLACED=$(BUILD_DIR)/fault_$$fault.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	      > $(LOGS)/check_$$fault.log 2>&1; s=$$?; \
+	  if [ $$s -ne 1 ] || ! grep -q "^FAIL  $$item " $(LOGS)/check_$$fault.log; then \
+	      echo "check-floorplan: $$fault not caught"; exit 1; fi; \
+	  rm -f $(BUILD_DIR)/fault_$$fault.odb; \
+	  echo "check-floorplan: $$fault fails on $$item, as it must"; done
+
+# Landing checks: function, flow through placement, early sign-off, own checks
+ci:
+	scripts/ci.sh
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -C model
 
 # The case holds one SLVT instance, so the report must fail on it and count it
 test-slvt: $(REPORTS)/synth_slvt.txt

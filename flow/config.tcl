@@ -109,6 +109,9 @@ set ::scan_chains_by_clock   {clk 7 hclk 1}
 set ::scan_sync_first_stage  *stage1*
 set ::wns_target_ps          -62
 
+# Setup repair aims a little past zero to leave room for the clock tree
+set ::place_setup_margin_ps  20
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

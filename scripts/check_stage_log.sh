@@ -1,0 +1,23 @@
+#!/usr/bin/env bash
+# ============================================================================
+# check_stage_log.sh : fail a stage on unmatched or missing constraints
+# ============================================================================
+
+# A constraint that matches nothing and an unconstrained endpoint are only
+# warnings in OpenSTA, so the stage log is read for them.
+log=$1
+if [ ! -s "$log" ]; then
+    echo "check_stage_log: $log is missing or empty"
+    exit 2
+fi
+
+status=0
+if grep -E '\[WARNING STA-[0-9]+\].* not found|no valid objects specified' "$log"; then
+    echo "check_stage_log: $log has a constraint that matches nothing"
+    status=1
+fi
+if grep -E 'There (is|are) [0-9]+ unconstrained endpoint' "$log"; then
+    echo "check_stage_log: $log has unconstrained endpoints"
+    status=1
+fi
+exit $status
