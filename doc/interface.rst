@@ -236,7 +236,9 @@ and ``fwd*_data`` are zero. A load whose result a flush suppresses keeps its
 hit, partial and data values with ``fwd*_valid`` low.
 
 A load is written to the load queue at the end of its cycle 1, whether it comes
-from the bypass queue or not.
+from the bypass queue or not. A load whose result is ``partial`` leaves the
+load queue at the end of its cycle 3, because the core replays it as a new
+issue. Its credit can be used again from the next cycle.
 
 4.2 Stores the check sees
 -------------------------
@@ -328,8 +330,11 @@ A squash at ``cmt_`` in cycle *c* also takes effect at the end of cycle *c* + 1.
 It removes every uncommitted operation at or younger than ``cmt_squash_age``
 that reached the MDU before cycle *c*: loads in the load queue, stores in the
 store address buffer with their data, and the last-store table entries of those
-stores. Operations at the ports from cycle *c* on belong to the new path, even
-when they reuse squashed ages, and are never removed by that squash. Results of
+stores. Operations at the ports from cycle *c* on are never removed by that
+squash. The core sends no operation at or younger than ``cmt_squash_age`` at
+``ld*_``, ``st_`` or ``sd_`` in cycles *c* and *c* + 1, so the new path, which
+may reuse the squashed ages, starts in cycle *c* + 2 at the earliest, after the
+squash has taken effect (section 11). Results of
 squashed loads that are already in the load check pipeline are still delivered,
 and the core discards them by age. A commit and a squash in the same cycle are
 both applied, the commit first.
@@ -567,10 +572,11 @@ The MDU relies on the rules below. The testbench checks each with an assertion.
   in program order and never before its address.
 - A store is offered only when ``st_ready`` was high in the cycle before.
 - The core counts load queue credits: a load takes one at issue and returns it
-  at commit, squash or flush, so a load is never issued into a full queue. A
-  credit returned by a commit or squash at ``cmt_`` in cycle *c* can be used at
-  ``ld*_`` from cycle *c* + 1, and one returned by a flush in cycle *F* from
-  cycle *F* + 1.
+  at commit, squash, flush or a ``partial`` result, so a load is never issued
+  into a full queue. A credit returned by a commit or squash at ``cmt_`` in
+  cycle *c* can be used at ``ld*_`` from cycle *c* + 1, one returned by a flush
+  in cycle *F* from cycle *F* + 1, and one returned by a ``partial`` result in
+  cycle *t* from cycle *t* + 1.
 - ``cmt_age`` never moves backwards, and a squash never removes a committed
   operation, including one that a commit in the same cycle commits.
 - A store commits no earlier than the cycle after its store check's cycle 3,
@@ -580,12 +586,17 @@ The MDU relies on the rules below. The testbench checks each with an assertion.
 - The core samples ``flush_`` at the end of cycle 3 of the store check, and
   issues no load of the flushed range from cycle 4 until it re-issues them.
 - The core ignores a flush whose age is at or younger than a squash that it sent
-  in the same or the previous cycle, and returns each load's credit once. The
-  flush still drops the bypass loads of its range that the core sent at
-  ``ld*_`` in cycles *F* - 1 and *F*, which belong to the new path, so the core
-  re-issues those loads even when it ignores the flush.
-- The core sends no operation of a squashed range at any port from the cycle of
-  the squash on.
+  in the same or the previous cycle, and returns each load's credit once.
+- After a squash at ``cmt_`` in cycle *c*, the core sends no operation at or
+  younger than ``cmt_squash_age`` at ``ld*_``, ``st_`` or ``sd_`` in cycles *c*
+  and *c* + 1. Without this rule, a new-path load with a reused age could be
+  removed by a flush that the core ignores, and new-path store data could be
+  written to an old-path store.
+- A load that gets ``partial`` returns its credit with that result, and its
+  replay is a new issue that takes a credit again.
+- The core gives the last free load queue credit only to its oldest load
+  without a result, so that younger loads cannot take every credit while the
+  oldest one waits.
 
 12 Where requests meet
 ======================
