@@ -248,8 +248,13 @@ module mdu #(
     // Load checks
     // ------------------------------------------------------------------------
 
-    logic        ld0_dropped;
-    logic        ld1_dropped;
+    logic                       ld0_dropped;
+    logic                       ld1_dropped;
+    logic [$clog2(ENTRIES)-1:0] ld0_entry;
+    logic [$clog2(ENTRIES)-1:0] ld1_entry;
+    logic [ENTRIES-1:0]         entry_remove;
+    logic [ENTRIES-1:0]         load0_leave;
+    logic [ENTRIES-1:0]         load1_leave;
 
     mdu_load_check #(
         .ENTRIES (ENTRIES)
@@ -261,6 +266,7 @@ module mdu #(
         .ld_age             (ld0_age),
         .ld_bypass          (ld0_bypass),
         .match              (load0_match),
+        .ld_entry           (ld0_entry),
         .dropped            (ld0_dropped),
         .flush_valid        (south_flush_valid),
         .flush_age          (south_flush_age),
@@ -271,11 +277,13 @@ module mdu #(
         .below_tail         (below_tail),
         .byte_select        (load0_select),
         .merged_data        (load0_data),
+        .entry_remove       (entry_remove),
         .fwd_valid          (fwd0_valid),
         .fwd_age            (fwd0_age),
         .fwd_data           (fwd0_data),
         .fwd_hit            (fwd0_hit),
-        .fwd_partial        (fwd0_partial)
+        .fwd_partial        (fwd0_partial),
+        .leave              (load0_leave)
     );
 
     mdu_load_check #(
@@ -288,6 +296,7 @@ module mdu #(
         .ld_age             (ld1_age),
         .ld_bypass          (ld1_bypass),
         .match              (load1_match),
+        .ld_entry           (ld1_entry),
         .dropped            (ld1_dropped),
         .flush_valid        (south_flush_valid),
         .flush_age          (south_flush_age),
@@ -298,11 +307,13 @@ module mdu #(
         .below_tail         (below_tail),
         .byte_select        (load1_select),
         .merged_data        (load1_data),
+        .entry_remove       (entry_remove),
         .fwd_valid          (fwd1_valid),
         .fwd_age            (fwd1_age),
         .fwd_data           (fwd1_data),
         .fwd_hit            (fwd1_hit),
-        .fwd_partial        (fwd1_partial)
+        .fwd_partial        (fwd1_partial),
+        .leave              (load1_leave)
     );
 
     // ------------------------------------------------------------------------
@@ -340,6 +351,8 @@ module mdu #(
         .ld1_pc          (ld1_pc),
         .ld1_bypass      (ld1_bypass),
         .ld1_dropped     (ld1_dropped),
+        .ld0_entry       (ld0_entry),
+        .ld1_entry       (ld1_entry),
         .st_valid        (st_valid),
         .st_addr         (st_addr[39:3]),
         .st_mask         (st_mask),
@@ -350,6 +363,9 @@ module mdu #(
         .cmt_squash_age  (cmt_squash_age),
         .flush_valid     (south_flush_valid),
         .flush_age       (south_flush_age),
+        .leave0          (load0_leave),
+        .leave1          (load1_leave),
+        .entry_remove    (entry_remove),
         .violation_found (violation_found),
         .violation_age   (violation_age),
         .violation_pc    (violation_load_pc)

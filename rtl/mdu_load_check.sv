@@ -5,37 +5,42 @@
 module mdu_load_check #(
     parameter int ENTRIES = 32
 ) (
-    input  logic                    clk,
-    input  logic                    rst_n,
+    input  logic                       clk,
+    input  logic                       rst_n,
 
     // Cycle 1: load port and store buffer search
-    input  logic                    ld_valid,
-    input  logic [7:0]              ld_mask,
-    input  logic [7:0]              ld_age,
-    input  logic                    ld_bypass,
-    input  logic [ENTRIES-1:0]      match,
-    output logic                    dropped,
+    input  logic                       ld_valid,
+    input  logic [7:0]                 ld_mask,
+    input  logic [7:0]                 ld_age,
+    input  logic                       ld_bypass,
+    input  logic [ENTRIES-1:0]         match,
+    input  logic [$clog2(ENTRIES)-1:0] ld_entry,
+    output logic                       dropped,
 
     // Flush register copy: flush in effect, and the register as loaded
-    input  logic                    flush_valid,
-    input  logic [7:0]              flush_age,
-    input  logic                    flush_selected,
-    input  logic [7:0]              flush_selected_age,
+    input  logic                       flush_valid,
+    input  logic [7:0]                 flush_age,
+    input  logic                       flush_selected,
+    input  logic [7:0]                 flush_selected_age,
 
     // Cycle 2: store buffer state and byte merge
-    input  logic [ENTRIES-1:0][7:0] entry_mask,
-    input  logic [ENTRIES-1:0]      entry_data_present,
-    input  logic [ENTRIES-1:0]      below_tail,
-    output logic [7:0][ENTRIES-1:0] byte_select,
-    input  logic [63:0]             merged_data,
+    input  logic [ENTRIES-1:0][7:0]    entry_mask,
+    input  logic [ENTRIES-1:0]         entry_data_present,
+    input  logic [ENTRIES-1:0]         below_tail,
+    output logic [7:0][ENTRIES-1:0]    byte_select,
+    input  logic [63:0]                merged_data,
+    input  logic [ENTRIES-1:0]         entry_remove,
 
     // Cycle 3: result port
-    output logic                    fwd_valid,
-    output logic [7:0]              fwd_age,
-    output logic [63:0]             fwd_data,
-    output logic                    fwd_hit,
-    output logic                    fwd_partial
+    output logic                       fwd_valid,
+    output logic [7:0]                 fwd_age,
+    output logic [63:0]                fwd_data,
+    output logic                       fwd_hit,
+    output logic                       fwd_partial,
+    output logic [ENTRIES-1:0]         leave
 );
+
+    localparam int INDEX_BITS = $clog2(ENTRIES);
 
     function automatic logic at_or_younger(input logic [7:0] age, input logic [7:0] reference);
         logic [7:0] difference;
@@ -47,11 +52,12 @@ module mdu_load_check #(
     // Cycle 1
     // ------------------------------------------------------------------------
 
-    logic                 search_valid;
-    logic [7:0]           search_mask;
-    logic [7:0]           search_age;
-    logic                 search_bypass;
-    logic [ENTRIES-1:0]   search_match;
+    logic                  search_valid;
+    logic [7:0]            search_mask;
+    logic [7:0]            search_age;
+    logic                  search_bypass;
+    logic [ENTRIES-1:0]    search_match;
+    logic [INDEX_BITS-1:0] search_entry;
 
     // A bypass load of a flushed range at ld_ in the flush cycle is dropped
     assign dropped = ld_valid & ld_bypass & flush_valid & at_or_younger(ld_age, flush_age);
@@ -70,6 +76,7 @@ module mdu_load_check #(
         search_age    <= ld_age;
         search_bypass <= ld_bypass;
         search_match  <= match;
+        search_entry  <= ld_entry;
     end
 
     // ------------------------------------------------------------------------
@@ -84,6 +91,9 @@ module mdu_load_check #(
     logic [63:0] data;
     logic        result_valid;
     logic        result_bypass;
+
+    logic [INDEX_BITS-1:0] result_entry;
+    logic                  result_held;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
         logic [ENTRIES-1:0] candidate;
@@ -133,9 +143,22 @@ module mdu_load_check #(
         fwd_data      <= data;
         fwd_hit       <= hit;
         fwd_partial   <= partial;
+        result_entry  <= search_entry;
+        result_held   <= ~entry_remove[search_entry];
     end
 
     // Flush of the load's cycle 3, one compare after the registers
     assign fwd_valid = result_valid & ~(result_bypass & flush_selected & at_or_younger(fwd_age, flush_selected_age));
+
+    // Queue entry of a partial load
+    // The valid before the flush compare is used. A flush of this cycle
+    // removes the load's entry itself, so the clear changes nothing there.
+    // An entry that left the queue at the end of cycle 2 may already hold
+    // another load, so it is not cleared.
+    always_comb begin
+        for (int i = 0; i < ENTRIES; i++) begin
+            leave[i] = result_valid & fwd_partial & result_held & (result_entry == INDEX_BITS'(i));
+        end
+    end
 
 endmodule

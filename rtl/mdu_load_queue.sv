@@ -5,44 +5,53 @@
 module mdu_load_queue #(
     parameter int ENTRIES = 32
 ) (
-    input  logic        clk,
-    input  logic        rst_n,
-    input  logic        scan_en,
+    input  logic                       clk,
+    input  logic                       rst_n,
+    input  logic                       scan_en,
 
     // Loads, cycle 1
-    input  logic        ld0_valid,
-    input  logic [39:3] ld0_addr,
-    input  logic [7:0]  ld0_mask,
-    input  logic [7:0]  ld0_age,
-    input  logic [11:0] ld0_pc,
-    input  logic        ld0_bypass,
-    input  logic        ld0_dropped,
-    input  logic        ld1_valid,
-    input  logic [39:3] ld1_addr,
-    input  logic [7:0]  ld1_mask,
-    input  logic [7:0]  ld1_age,
-    input  logic [11:0] ld1_pc,
-    input  logic        ld1_bypass,
-    input  logic        ld1_dropped,
+    input  logic                       ld0_valid,
+    input  logic [39:3]                ld0_addr,
+    input  logic [7:0]                 ld0_mask,
+    input  logic [7:0]                 ld0_age,
+    input  logic [11:0]                ld0_pc,
+    input  logic                       ld0_bypass,
+    input  logic                       ld0_dropped,
+    input  logic                       ld1_valid,
+    input  logic [39:3]                ld1_addr,
+    input  logic [7:0]                 ld1_mask,
+    input  logic [7:0]                 ld1_age,
+    input  logic [11:0]                ld1_pc,
+    input  logic                       ld1_bypass,
+    input  logic                       ld1_dropped,
+
+    // Entries taken, cycle 1
+    output logic [$clog2(ENTRIES)-1:0] ld0_entry,
+    output logic [$clog2(ENTRIES)-1:0] ld1_entry,
 
     // Resolving store, cycle 1
-    input  logic        st_valid,
-    input  logic [39:3] st_addr,
-    input  logic [7:0]  st_mask,
-    input  logic [7:0]  st_age,
+    input  logic                       st_valid,
+    input  logic [39:3]                st_addr,
+    input  logic [7:0]                 st_mask,
+    input  logic [7:0]                 st_age,
 
     // Removal: registered commit, squash at the port, flush copy
-    input  logic        commit_valid,
-    input  logic [7:0]  commit_age,
-    input  logic        cmt_squash,
-    input  logic [7:0]  cmt_squash_age,
-    input  logic        flush_valid,
-    input  logic [7:0]  flush_age,
+    input  logic                       commit_valid,
+    input  logic [7:0]                 commit_age,
+    input  logic                       cmt_squash,
+    input  logic [7:0]                 cmt_squash_age,
+    input  logic                       flush_valid,
+    input  logic [7:0]                 flush_age,
+
+    // Partial loads leaving, cycle 3, and every entry leaving this cycle
+    input  logic [ENTRIES-1:0]         leave0,
+    input  logic [ENTRIES-1:0]         leave1,
+    output logic [ENTRIES-1:0]         entry_remove,
 
     // Oldest younger overlapping bypass load, cycle 2, and its PC in cycle 3
-    output logic        violation_found,
-    output logic [7:0]  violation_age,
-    output logic [11:0] violation_pc
+    output logic                       violation_found,
+    output logic [7:0]                 violation_age,
+    output logic [11:0]                violation_pc
 );
 
     localparam int LEVELS     = $clog2(ENTRIES);
@@ -135,7 +144,9 @@ module mdu_load_queue #(
         end
     end
 
-    assign write = write0 | write1;
+    assign write     = write0 | write1;
+    assign ld0_entry = first_free;
+    assign ld1_entry = last_free;
 
     // ------------------------------------------------------------------------
     // Entries
@@ -185,6 +196,9 @@ module mdu_load_queue #(
     // The squash vector is formed from cmt_ in the cycle before it takes
     // effect. It holds only loads already written and not leaving, so a load
     // written at the end of that cycle, on the new path, is never in it.
+    // A partial load leaves at the end of its cycle 3 but is not counted
+    // free by the allocator, because its credit returns only in the next
+    // cycle.
     logic [ENTRIES-1:0] flush_remove;
     logic [ENTRIES-1:0] remove;
     logic [ENTRIES-1:0] kill_next;
@@ -196,7 +210,8 @@ module mdu_load_queue #(
         end
     end
 
-    assign remove = commit_now | kill | flush_remove;
+    assign remove       = commit_now | kill | flush_remove | leave0 | leave1;
+    assign entry_remove = remove;
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
@@ -308,8 +323,9 @@ module mdu_load_queue #(
     // ------------------------------------------------------------------------
 
     // The PC is read one cycle later, for training only. The selected entry
-    // is not free in cycle 2, because a load younger than an unchecked store
-    // cannot commit, so no load is written over it before the read.
+    // leaves at the end of cycle 2 at the earliest (a partial result or a
+    // flush), so no load is written over it before the end of cycle 3. A
+    // load younger than an unchecked store cannot commit.
     always_ff @(posedge clk) begin
         oldest_entry <= oldest;
     end
