@@ -72,7 +72,9 @@
       "+test=flush",
       "+test=predict",
       "+test=reset",
-      "+test=control"
+      "+test=control",
+      "+test=train",
+      "+test=sweep"
     ]
   },
   "spec": "doc/interface.rst",

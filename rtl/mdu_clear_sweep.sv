@@ -23,6 +23,11 @@ module mdu_clear_sweep (
     assign elapsed_next  = elapsed + 24'd1;
     assign interval_done = elapsed_next >= clear_interval;
 
+    // An interval of zero starts the next sweep with no idle cycle
+    logic back_to_back;
+
+    assign back_to_back = clear_enable & (clear_interval == 24'd0);
+
     // Sweep sequence
     // Reset leaves a sweep running, so the tables are cleared in the
     // 256 cycles after every core reset.
@@ -35,7 +40,7 @@ module mdu_clear_sweep (
         end else if (sweep_active) begin
             sweep_word <= sweep_word + 8'd1;
             if (sweep_word == 8'd255) begin
-                sweep_active <= 1'b0;
+                sweep_active <= back_to_back;
                 reset_sweep  <= 1'b0;
             end
         end else if (!clear_enable) begin

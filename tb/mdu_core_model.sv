@@ -23,6 +23,7 @@ class mdu_core_model;
         int          issue_after;
         int          entries;
         bit          result_pending;
+        int          issue_cycle;
         bit          done;
         bit          resolved;
         int          resolve_cycle;
@@ -41,10 +42,12 @@ class mdu_core_model;
     logic [7:0]  next_age;
     int          lq_used;
     int          credit_return [int];
+    int          queue_leave [int];
     int          issue_log [int];
-    int          quiet_until;
     int          last_squash_cycle;
     logic [7:0]  last_squash_age;
+    int          prev_squash_cycle;
+    logic [7:0]  prev_squash_age;
     bit          st_ready_prev;
 
     // ------------------------------------------------------------------------
@@ -100,13 +103,15 @@ class mdu_core_model;
     function void restart(int cycle);
         ops.delete();
         credit_return.delete();
+        queue_leave.delete();
         issue_log.delete();
         next_uid          = 0;
         next_age          = model.have_commit ? model.last_commit_age + 8'd1 : 8'($urandom());
         lq_used           = 0;
-        quiet_until       = cycle;
         last_squash_cycle = -100;
         last_squash_age   = '0;
+        prev_squash_cycle = -100;
+        prev_squash_age   = '0;
         st_ready_prev     = 0;
     endfunction
 
@@ -144,6 +149,27 @@ class mdu_core_model;
         end
     endfunction
 
+    // A commit or squash returns its credits in the cycle in which the loads
+    // are still in the queue, so the queue check counts them apart.
+    function void give_back_at_commit(int count, int cycle);
+        give_back(count, cycle);
+        if (queue_leave.exists(cycle)) begin
+            queue_leave[cycle] += count;
+        end else begin
+            queue_leave[cycle] = count;
+        end
+    endfunction
+
+    // Oldest load that has no result yet
+    function int oldest_open_load();
+        foreach (ops[i]) begin
+            if (!ops[i].is_store && !ops[i].done) begin
+                return ops[i].uid;
+            end
+        end
+        return -1;
+    endfunction
+
     // ------------------------------------------------------------------------
     // Inputs of one cycle
     // ------------------------------------------------------------------------
@@ -152,6 +178,7 @@ class mdu_core_model;
         core_inputs_t in;
         int           group;
         int           loads_this_cycle;
+        int           leaving;
 
         in = '0;
 
@@ -160,15 +187,17 @@ class mdu_core_model;
             lq_used -= credit_return[cycle];
             credit_return.delete(cycle);
         end
-        if ((cycle - last_squash_cycle > 4) && (lq_used != model.lq_count())) begin
-            model.rule($sformatf("load queue holds %0d loads, core counts %0d credits in use",
-                                 model.lq_count(), lq_used));
+        leaving = 0;
+        if (queue_leave.exists(cycle)) begin
+            leaving = queue_leave[cycle];
+            queue_leave.delete(cycle);
         end
-        if (cycle < quiet_until) begin
-            return in;
+        if ((cycle - last_squash_cycle > 4) && (lq_used + leaving != model.lq_count())) begin
+            model.rule($sformatf("load queue holds %0d loads, core counts %0d credits in use and %0d leaving",
+                                 model.lq_count(), lq_used, leaving));
         end
 
-        // squash
+        // squash; older operations go on in the same cycle
         if ((ops.size() > 2) && (($urandom() % 1000) < squash_permille)) begin
             int first;
             first = 1 + ($urandom() % (ops.size() - 1));
@@ -176,18 +205,18 @@ class mdu_core_model;
             in.cmt.squash_age = ops[first].age;
             for (int i = first; i < ops.size(); i++) begin
                 if (ops[i].entries > 0) begin
-                    give_back(ops[i].entries, cycle + 2);
+                    give_back_at_commit(ops[i].entries, cycle + 1);
                 end
             end
             next_age          = ops[first].age;
             while (ops.size() > first) begin
                 void'(ops.pop_back());
             end
-            quiet_until       = cycle + 3;
+            prev_squash_cycle = last_squash_cycle;
+            prev_squash_age   = last_squash_age;
             last_squash_cycle = cycle;
             last_squash_age   = in.cmt.squash_age;
             squashes_sent++;
-            return in;
         end
 
         // commit the finished prefix
@@ -213,7 +242,7 @@ class mdu_core_model;
                 in.cmt.age   = ops[finished - 1].age;
                 for (int i = 0; i < finished; i++) begin
                     if (ops[i].entries > 0) begin
-                        give_back(ops[i].entries, cycle + 2);
+                        give_back_at_commit(ops[i].entries, cycle + 1);
                     end
                 end
                 repeat (finished) begin
@@ -284,6 +313,9 @@ class mdu_core_model;
                         allowed = 0;
                     end
                 end
+                if ((lq_used == ENTRIES - 1) && (op.uid != oldest_open_load())) begin
+                    allowed = 0;
+                end
                 if (!allowed || (lq_used >= ENTRIES) || (($urandom() % 100) >= 60)) begin
                     continue;
                 end
@@ -295,6 +327,7 @@ class mdu_core_model;
                 in.ld[loads_this_cycle].bypass = op.bypass;
                 ops[i].needs_issue    = 0;
                 ops[i].result_pending = 1;
+                ops[i].issue_cycle    = cycle;
                 ops[i].entries++;
                 issue_log[cycle * 2 + loads_this_cycle] = op.uid;
                 lq_used++;
@@ -350,13 +383,19 @@ class mdu_core_model;
                 int index;
                 index = find_uid(issue_log[key]);
                 issue_log.delete(key);
-                if ((index >= 0) && ops[index].result_pending) begin
+                // a result of an issue that a flush dropped is not the replay's
+                if ((index >= 0) && ops[index].result_pending && (ops[index].issue_cycle == cycle - 2)) begin
                     ops[index].result_pending = 0;
                     if (out.fwd[p].valid && !out.fwd[p].partial) begin
                         ops[index].done = 1;
                     end else begin
                         ops[index].needs_issue = 1;
                         ops[index].issue_after = cycle + 1 + ($urandom() % 4);
+                    end
+                    // a partial load leaves the queue with its result
+                    if (out.fwd[p].partial && (ops[index].entries > 0)) begin
+                        ops[index].entries--;
+                        give_back(1, cycle + 1);
                     end
                 end
             end
@@ -365,7 +404,8 @@ class mdu_core_model;
         // flush
         if (out.flush_valid) begin
             bit ignored;
-            ignored = (cycle - last_squash_cycle <= 1) && age_at_or_younger(out.flush_age, last_squash_age);
+            ignored = ((cycle - last_squash_cycle <= 1) && age_at_or_younger(out.flush_age, last_squash_age)) ||
+                      ((cycle - prev_squash_cycle <= 1) && age_at_or_younger(out.flush_age, prev_squash_age));
             if (!ignored) begin
                 flushes_taken++;
                 foreach (ops[i]) begin

@@ -13,6 +13,8 @@ class mdu_reference_model;
     int cycle;
     int errors;
     int message_limit;
+    int trace_from;
+    int trace_to;
     bit armed;
     bit rst_n_prev;
     bit rst_n_prev2;
@@ -44,6 +46,9 @@ class mdu_reference_model;
     bit             expect_flush_valid;
     logic [7:0]     expect_flush_age;
     forward_port_t  expect_fwd [2];
+    int             expect_load [2];
+    int             shadow_end [2];
+    logic [7:0]     shadow_age [2];
     logic [7:0]     load_age_prev [2];
     logic [7:0]     load_age_prev2 [2];
     bit             pipe1_valid;
@@ -73,6 +78,8 @@ class mdu_reference_model;
     bit         have_commit;
     logic [7:0] last_commit_age;
     bit         load_wait_valid [256];
+    int         squashed_cycle;
+    logic [7:0] squashed_age;
     logic [7:0] load_wait_store [256];
 
     // ------------------------------------------------------------------------
@@ -80,6 +87,7 @@ class mdu_reference_model;
     // ------------------------------------------------------------------------
 
     dispatch_record_t store_dispatch [int];
+    dispatch_record_t store_dispatch_before [int];
     predict_mode_t    predict_mode;
     int               predict_certain_after;
     int               no_prediction_until;
@@ -95,6 +103,8 @@ class mdu_reference_model;
         cycle                 = 0;
         errors                = 0;
         message_limit         = 40;
+        trace_from            = -1;
+        trace_to              = -1;
         armed                 = 0;
         rst_n_prev            = 1'b1;
         rst_n_prev2           = 1'b1;
@@ -145,6 +155,10 @@ class mdu_reference_model;
         expect_flush_valid  = 0;
         expect_fwd[0]       = '0;
         expect_fwd[1]       = '0;
+        expect_load[0]      = -1;
+        expect_load[1]      = -1;
+        shadow_end[0]       = -1;
+        shadow_end[1]       = -1;
         pipe1_valid         = 0;
         pipe2_valid         = 0;
         drn_valid_prev      = 0;
@@ -153,7 +167,9 @@ class mdu_reference_model;
         stalled_head        = -1;
         st_ready_prev       = 0;
         have_commit         = 0;
+        squashed_cycle      = -1;
         store_dispatch.delete();
+        store_dispatch_before.delete();
         for (int i = 0; i < 256; i++) begin
             load_wait_valid[i] = 0;
         end
@@ -185,11 +201,28 @@ class mdu_reference_model;
         predict_certain_after = certain_after;
     endfunction
 
+    // Port trace of one cycle, for +trace_from and +trace_to
+    function void trace(core_inputs_t in, core_outputs_t out);
+        $display("TRACE %0d rst %0b ld0 %0b a%0d %h m%h b%0b | ld1 %0b a%0d %h m%h b%0b | st %0b a%0d %h m%h | sd %0b a%0d | cmt %0b %0d sq %0b %0d | drdy %0b || fwd0 %0b a%0d h%0b p%0b fwd1 %0b a%0d h%0b p%0b | fl %0b %0d | drn %0b | rdy %0b | lq %0d sab %0d | disp %b st%b %h %h a%0d %0d pred %b %b %0d %0d",
+                 cycle, in.rst_n, in.ld[0].valid, in.ld[0].age, in.ld[0].addr, in.ld[0].mask, in.ld[0].bypass,
+                 in.ld[1].valid, in.ld[1].age, in.ld[1].addr, in.ld[1].mask, in.ld[1].bypass,
+                 in.st.valid, in.st.age, in.st.addr, in.st.mask, in.sd.valid, in.sd.age,
+                 in.cmt.valid, in.cmt.age, in.cmt.squash, in.cmt.squash_age, in.drn_ready,
+                 out.fwd[0].valid, out.fwd[0].age, out.fwd[0].hit, out.fwd[0].partial,
+                 out.fwd[1].valid, out.fwd[1].age, out.fwd[1].hit, out.fwd[1].partial,
+                 out.flush_valid, out.flush_age, out.drn_valid, out.st_ready, lq.size(), sab.size(),
+                 in.disp.valid, in.disp.store, in.disp.pc[0], in.disp.pc[1], in.disp.age[0], in.disp.age[1],
+                 out.pred_valid, out.pred_wait, out.pred_store_age[0], out.pred_store_age[1]);
+    endfunction
+
     // ------------------------------------------------------------------------
     // One core cycle: check outputs, then advance to the end of the cycle
     // ------------------------------------------------------------------------
 
     function void step(core_inputs_t in, core_outputs_t out);
+        if ((cycle >= trace_from) && (cycle <= trace_to)) begin
+            trace(in, out);
+        end
         if (armed) begin
             check_outputs(in, out);
             check_core_rules(in);
@@ -389,17 +422,28 @@ class mdu_reference_model;
             return;
         end
         begin
-            dispatch_record_t record;
-            record = store_dispatch[int'(named)];
-            if (record.dispatch_cycle >= lookup) begin
-                fail(port, $sformatf("names store age %0d dispatched later", named), 0, named);
-            end else if ((record.resolve_cycle >= 0) && (record.resolve_cycle <= lookup)) begin
-                fail(port, $sformatf("names store age %0d resolved in cycle %0d, lookup %0d",
-                                     named, record.resolve_cycle, lookup), 0, named);
-            end else if ((record.squash_end >= 0) && (record.squash_end <= lookup)) begin
-                fail(port, $sformatf("names store age %0d removed by a squash", named), 0, named);
+            string problem;
+            problem = named_store_problem(store_dispatch[int'(named)], named, lookup);
+            // a new path may have dispatched the age again since the lookup
+            if ((problem != "") && store_dispatch_before.exists(int'(named)) &&
+                (named_store_problem(store_dispatch_before[int'(named)], named, lookup) == "")) begin
+                problem = "";
+            end
+            if (problem != "") begin
+                fail(port, problem, 0, named);
             end
         end
+    endfunction
+
+    function string named_store_problem(dispatch_record_t record, logic [7:0] named, int lookup);
+        if (record.dispatch_cycle >= lookup) begin
+            return $sformatf("names store age %0d dispatched later", named);
+        end else if ((record.resolve_cycle >= 0) && (record.resolve_cycle <= lookup)) begin
+            return $sformatf("names store age %0d resolved in cycle %0d, lookup %0d", named, record.resolve_cycle, lookup);
+        end else if ((record.squash_end >= 0) && (record.squash_end <= lookup)) begin
+            return $sformatf("names store age %0d removed by a squash", named);
+        end
+        return "";
     endfunction
 
     // ------------------------------------------------------------------------
@@ -471,6 +515,28 @@ class mdu_reference_model;
                 rule($sformatf("store age %0d committed as it resolves", in.st.age));
             end
         end
+        // no operation of the squashed ages in cycles c and c + 1 of a squash
+        if (in.cmt.squash) begin
+            shadow_end[1] = shadow_end[0];
+            shadow_age[1] = shadow_age[0];
+            shadow_end[0] = cycle + 1;
+            shadow_age[0] = in.cmt.squash_age;
+        end
+        for (int k = 0; k < 2; k++) begin
+            if (cycle <= shadow_end[k]) begin
+                for (int p = 0; p < 2; p++) begin
+                    if (in.ld[p].valid && age_at_or_younger(in.ld[p].age, shadow_age[k])) begin
+                        rule($sformatf("load age %0d in the shadow of squash %0d", in.ld[p].age, shadow_age[k]));
+                    end
+                end
+                if (in.st.valid && age_at_or_younger(in.st.age, shadow_age[k])) begin
+                    rule($sformatf("store age %0d in the shadow of squash %0d", in.st.age, shadow_age[k]));
+                end
+                if (in.sd.valid && age_at_or_younger(in.sd.age, shadow_age[k])) begin
+                    rule($sformatf("store data age %0d in the shadow of squash %0d", in.sd.age, shadow_age[k]));
+                end
+            end
+        end
         if (in.cmt.squash) begin
             logic [7:0] committed_age;
             bit         committed_known;
@@ -496,6 +562,7 @@ class mdu_reference_model;
         bit            new_flush_valid;
         logic [7:0]    new_flush_age;
         forward_port_t next_fwd [2];
+        int            next_load [2];
 
         // what cycle 1 compares against
         snapshot = sab;
@@ -562,9 +629,25 @@ class mdu_reference_model;
             end
         end
 
+        // A partial result takes its load out of the queue at the end of the
+        // cycle, after the store check select of this cycle has seen it.
+        for (int p = 0; p < 2; p++) begin
+            if ((expect_load[p] >= 0) && expect_fwd[p].partial) begin
+                int kept [$];
+                foreach (lq[i]) begin
+                    if (lq[i] != expect_load[p]) begin
+                        kept.push_back(lq[i]);
+                    end
+                end
+                lq = kept;
+            end
+        end
+
         // load results (cycle 2 of the loads of the previous cycle)
         next_fwd[0] = '0;
         next_fwd[1] = '0;
+        next_load[0] = -1;
+        next_load[1] = -1;
         foreach (loads_prev[i]) begin
             load_record_t  l;
             forward_port_t result;
@@ -576,7 +659,8 @@ class mdu_reference_model;
                           (new_flush_valid && age_at_or_younger(l.age, new_flush_age)));
             result = compute_result(l);
             result.valid = !suppressed;
-            next_fwd[l.port] = result;
+            next_fwd[l.port]  = result;
+            next_load[l.port] = loads_prev[i];
         end
 
         // new store, data and loads
@@ -681,12 +765,17 @@ class mdu_reference_model;
                 record.dispatch_cycle = cycle;
                 record.resolve_cycle  = -1;
                 record.squash_end     = -1;
+                if (store_dispatch.exists(int'(in.disp.age[i]))) begin
+                    store_dispatch_before[int'(in.disp.age[i])] = store_dispatch[int'(in.disp.age[i])];
+                end
                 store_dispatch[int'(in.disp.age[i])] = record;
             end
             if (in.disp.valid[i] && !in.disp.store[i]) begin
                 load_wait_valid[in.disp.age[i]] = 0;
             end
-            if (pipe2_valid && pipe2_disp.valid[i] && !pipe2_disp.store[i] && out.pred_valid[i] && out.pred_wait[i]) begin
+            // a load that a squash removed waits for nothing
+            if (pipe2_valid && pipe2_disp.valid[i] && !pipe2_disp.store[i] && out.pred_valid[i] && out.pred_wait[i] &&
+                !((pipe2_cycle < squashed_cycle) && age_at_or_younger(pipe2_disp.age[i], squashed_age))) begin
                 load_wait_valid[pipe2_disp.age[i]] = 1;
                 load_wait_store[pipe2_disp.age[i]] = out.pred_store_age[i];
             end
@@ -718,6 +807,8 @@ class mdu_reference_model;
         expect_flush_age   = new_flush_age;
         expect_fwd[0]      = next_fwd[0];
         expect_fwd[1]      = next_fwd[1];
+        expect_load[0]     = next_load[0];
+        expect_load[1]     = next_load[1];
         pipe2_valid        = pipe1_valid;
         pipe2_disp         = pipe1_disp;
         pipe2_cycle        = pipe1_cycle;
@@ -750,6 +841,13 @@ class mdu_reference_model;
     function void apply_squash(logic [7:0] age, int squash_cycle);
         int kept_loads [$];
         int kept_stores [$];
+        squashed_cycle = squash_cycle;
+        squashed_age   = age;
+        for (int a = 0; a < 256; a++) begin
+            if (age_at_or_younger(8'(a), age)) begin
+                load_wait_valid[a] = 0;
+            end
+        end
         foreach (lq[i]) begin
             load_record_t l;
             l = loads[lq[i]];
@@ -773,6 +871,12 @@ class mdu_reference_model;
             if ((store_dispatch[key].dispatch_cycle < squash_cycle) && (store_dispatch[key].squash_end < 0) &&
                 age_at_or_younger(8'(key), age) && (store_dispatch[key].resolve_cycle < 0)) begin
                 store_dispatch[key].squash_end = cycle;
+            end
+        end
+        foreach (store_dispatch_before[key]) begin
+            if ((store_dispatch_before[key].dispatch_cycle < squash_cycle) && (store_dispatch_before[key].squash_end < 0) &&
+                age_at_or_younger(8'(key), age) && (store_dispatch_before[key].resolve_cycle < 0)) begin
+                store_dispatch_before[key].squash_end = cycle;
             end
         end
     endfunction

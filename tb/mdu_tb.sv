@@ -353,12 +353,15 @@ module mdu_tb;
         logic [11:0] addr;
         logic [2:0]  size;
         logic [31:0] wdata;
+        logic [1:0]  trans;
     } ahb_request_t;
 
     ahb_request_t ahb_queue [$];
     bit           ahb_done [int];
     bit           ahb_error [int];
     logic [31:0]  ahb_rdata [int];
+    int           ahb_waits [int];
+    int           last_transfer_waits;
     int           ahb_next_id;
     int           ahb_epoch;
     bit           address_active;
@@ -408,7 +411,7 @@ module mdu_tb;
         end
 
         hsel   = address_active;
-        htrans = address_active ? 2'b10 : 2'b00;
+        htrans = address_active ? address_request.trans : 2'b00;
         haddr  = address_active ? address_request.addr : 12'h000;
         hwrite = address_active && address_request.write;
         hsize  = address_active ? address_request.size : 3'b010;
@@ -446,6 +449,7 @@ module mdu_tb;
         end
         error_first_prev = hresp && !hreadyout;
         if (!hreadyout) begin
+            ahb_waits[data_request.id] = ahb_waits.exists(data_request.id) ? ahb_waits[data_request.id] + 1 : 1;
             wait_cycles++;
             if (wait_cycles == 400) begin
                 bench_fail($sformatf("transfer at 0x%03h waits 400 hclk cycles", data_request.addr));
@@ -456,7 +460,8 @@ module mdu_tb;
     endfunction
 
     task automatic ahb_transfer(bit write, logic [11:0] addr, logic [2:0] size, logic [31:0] wdata,
-                                output bit error, output logic [31:0] rdata, output bit aborted);
+                                output bit error, output logic [31:0] rdata, output bit aborted,
+                                input logic [1:0] trans = 2'b10);
         ahb_request_t request;
         int           epoch;
         request.id    = ahb_next_id++;
@@ -464,6 +469,7 @@ module mdu_tb;
         request.addr  = addr;
         request.size  = size;
         request.wdata = wdata;
+        request.trans = trans;
         epoch         = ahb_epoch;
         ahb_queue.push_back(request);
         aborted = 0;
@@ -478,6 +484,8 @@ module mdu_tb;
         end
         error = ahb_error[request.id];
         rdata = ahb_rdata[request.id];
+        last_transfer_waits = ahb_waits.exists(request.id) ? ahb_waits[request.id] : 0;
+        ahb_waits.delete(request.id);
         ahb_done.delete(request.id);
         ahb_error.delete(request.id);
         ahb_rdata.delete(request.id);
@@ -1214,6 +1222,163 @@ module mdu_tb;
         put_commit(8'd92);
         drn_ready_level = 1'b1;
         tick(45);
+
+        // a younger squash in the next cycle over stores already removed
+        younger_second_squash();
+
+        // credits reused in the cycle after a partial result and a commit
+        credit_edges();
+
+        // every pair of lower distance digits under one upper digit
+        for (int low = 0; low < 15; low++) begin
+            for (int high = low + 1; high < 16; high++) begin
+                select_round('{16 + high, 16 + low});
+            end
+        end
+
+        // ignored flush after a squash, with new-path loads in its range
+        ignored_flush(1);
+        ignored_flush(0);
+    endtask
+
+    // The squash of cycle c removes stores 101 to 105, the squash of c + 1
+    // names 104 and removes nothing more. The committed store 100 is held at
+    // drn_ so that the buffer is filled with no drain in between.
+    task automatic younger_second_squash();
+        logic [39:3] line;
+        line = 37'h1F_0000_0400;
+        dispatch_stores(8'd100, 6, 12'h1A1);
+        drn_ready_level = 1'b0;
+        for (int i = 0; i < 6; i++) begin
+            put_store(line + 37'(i), 8'hFF, 8'(100 + i), 12'h1A1);
+            put_data(8'(100 + i), 64'(100 + i));
+            tick();
+        end
+        tick(3);
+        put_commit(8'd100);
+        put_squash(8'd101);
+        tick();
+        put_squash(8'd104);
+        tick();
+        dispatch_stores(8'd101, 30, 12'h1A5);
+        for (int i = 0; i < 30; i++) begin
+            wait_store_ready();
+            put_store(line + 37'(16 + i), 8'hFF, 8'(101 + i), 12'h1A5);
+            put_data(8'(101 + i), 64'(i));
+            tick();
+        end
+        tick(3);
+        if ((model.sab_count() != 31) || !seen.drn_valid || (seen.drn_data !== 64'd100)) begin
+            bench_fail($sformatf("younger second squash: %0d stores buffered, drn_valid %0b data %0h, expected 31 and store 100",
+                                 model.sab_count(), seen.drn_valid, seen.drn_data));
+        end
+        put_commit(8'd130);
+        drn_ready_level = 1'b1;
+        tick(40);
+        if (model.sab_count() != 0) begin
+            bench_fail($sformatf("younger second squash: %0d stores left after commit", model.sab_count()));
+        end
+    endtask
+
+    // A full load queue takes a new load in the cycle after a partial result
+    // and in the cycle after a commit. Store b + 4 then flushes the load of
+    // the partial's credit, which shows that it was written.
+    task automatic credit_edges();
+        logic [39:3] line;
+        logic [7:0]  base;
+        logic [7:0]  ages [$];
+        line = 37'h1F_0000_0800;
+        base = fresh_age();
+        ages = '{base + 8'd2, base + 8'd3};
+        for (int k = 5; k <= 33; k++) begin
+            ages.push_back(base + 8'(k));
+        end
+        put_dispatch(0, 1'b1, 12'h1C1, base);
+        put_dispatch(1, 1'b1, 12'h1C5, base + 8'd4);
+        tick(4);
+        put_store(line, 8'hFF, base, 12'h1C1);
+        tick();
+        for (int k = 0; k < ages.size(); k += 2) begin
+            put_load(0, line + 37'(8 + k), 8'hFF, ages[k], 12'h2C1, 1'b0);
+            if (k + 1 < ages.size()) begin
+                put_load(1, line + 37'(9 + k), 8'hFF, ages[k + 1], 12'h2C2, 1'b0);
+            end
+            tick();
+        end
+        put_load(0, line, 8'h0F, base + 8'd34, 12'h2C3, 1'b1);
+        tick(3);
+        expect_result(0, 1, 0, 1, 64'h0, "load behind a store without data");
+        put_load(1, line + 37'd1, 8'hFF, base + 8'd35, 12'h2C4, 1'b1);
+        tick();
+        if (model.lq_count() != ENTRIES) begin
+            bench_fail($sformatf("credit after a partial: load queue holds %0d loads", model.lq_count()));
+        end
+        put_data(base, 64'h0C0C);
+        tick();
+        put_commit(base + 8'd3);
+        tick();
+        put_load(0, line + 37'd2, 8'hFF, base + 8'd36, 12'h2C5, 1'b1);
+        put_load(1, line + 37'd3, 8'hFF, base + 8'd37, 12'h2C6, 1'b1);
+        tick();
+        if (model.lq_count() != ENTRIES) begin
+            bench_fail($sformatf("credit after a commit: load queue holds %0d loads", model.lq_count()));
+        end
+        put_store(line + 37'd1, 8'h01, base + 8'd4, 12'h1C5);
+        put_data(base + 8'd4, 64'h0D0D);
+        tick(3);
+        expect_flush(1, base + 8'd35, "load written with the credit of a partial");
+        put_commit(base + 8'd37);
+        tick(12);
+    endtask
+
+    // Store b flushes bypass load b + 10 at F. A squash of b + 5 in F - 1 (or
+    // F) comes too late to cancel it, so the flush goes out and the core
+    // ignores it. Only older loads are sent in the squash cycle and the next,
+    // and the new path starts two cycles after the squash with reused ages.
+    task automatic ignored_flush(bit squash_before);
+        logic [39:3] line;
+        logic [7:0]  base;
+        line = 37'h1F_0000_0600;
+        base = fresh_age();
+        dispatch_stores(base, 1, 12'h1B1);
+        put_load(0, line, 8'hFF, base + 8'd10, 12'h2B1, 1'b1);
+        put_load(1, line + 37'd1, 8'hFF, base + 8'd11, 12'h2B2, 1'b0);
+        tick();
+        put_store(line, 8'h0F, base, 12'h1B1);
+        put_data(base, 64'h0B0B);
+        tick();
+        if (squash_before) begin
+            put_squash(base + 8'd5);
+        end
+        put_load(0, line + 37'd2, 8'hFF, base + 8'd2, 12'h2B3, 1'b1);
+        put_load(1, line, 8'h0F, base + 8'd3, 12'h2B4, 1'b0);
+        tick();
+        if (!squash_before) begin
+            put_squash(base + 8'd5);
+        end
+        put_load(0, line + 37'd3, 8'hFF, base + 8'd4, 12'h2B5, 1'b1);
+        tick();
+        expect_flush(1, base + 8'd10, "flush that the core ignores");
+        if (squash_before) begin
+            put_load(0, line, 8'h0F, base + 8'd12, 12'h2B6, 1'b1);
+        end
+        tick();
+        expect_result(0, 1, 0, 0, 64'h0, "older bypass load in the squash shadow");
+        expect_result(1, 1, 1, 0, 64'h0B0B, "older main-queue load in the squash shadow");
+        if (!squash_before) begin
+            put_load(0, line, 8'h0F, base + 8'd12, 12'h2B6, 1'b1);
+        end
+        tick();
+        expect_result(0, 1, 0, 0, 64'h0, "older bypass load in the flush cycle");
+        tick(squash_before ? 1 : 2);
+        expect_result(0, 1, 1, 0, 64'h0B0B, "new-path load with a reused age after the flush");
+
+        // the squash removed the loads of b + 10 and b + 11
+        if (model.lq_count() != 4) begin
+            bench_fail($sformatf("ignored flush: load queue holds %0d loads, 4 credits in use", model.lq_count()));
+        end
+        put_commit(base + 8'd12);
+        tick(8);
     endtask
 
     // ========================================================================
@@ -1279,9 +1444,9 @@ module mdu_tb;
 
     // Store, then a load one cycle later; the store is in slot 0 or slot 1
     task automatic pair_probe(logic [11:0] store_pc, logic [11:0] load_pc, bit store_slot, bit expect_wait,
-                              string what);
+                              string what, int offset = 0);
         logic [7:0] age;
-        age = fresh_age();
+        age = fresh_age() + 8'(offset);
         if (store_slot) begin
             put_dispatch(0, 1'b0, {store_pc[11:4] ^ 8'h77, 2'b01, store_pc[1:0] + 2'd2}, age);
             put_dispatch(1, 1'b1, store_pc, age + 8'd1);
@@ -1294,6 +1459,23 @@ module mdu_tb;
         if ((seen.pred_wait[0] !== expect_wait) || (expect_wait && (seen.pred_store_age[0] !== age + 8'd1))) begin
             bench_fail($sformatf("%s: pred_wait %0b on %0d, expected %0b on %0d", what, seen.pred_wait[0],
                                  seen.pred_store_age[0], expect_wait, age + 8'd1));
+        end
+        put_squash(age);
+        tick(4);
+    endtask
+
+    // Two stores of one set in a group: the last-store entry takes slot 1
+    task automatic double_store_probe(logic [11:0] store_pc, logic [11:0] load_pc, string what);
+        logic [7:0] age;
+        age = fresh_age() + 8'd7;
+        put_dispatch(0, 1'b1, store_pc, age);
+        put_dispatch(1, 1'b1, store_pc, age + 8'd1);
+        tick();
+        put_dispatch(0, 1'b0, load_pc, age + 8'd2);
+        tick(3);
+        if ((seen.pred_wait[0] !== 1'b1) || (seen.pred_store_age[0] !== age + 8'd1)) begin
+            bench_fail($sformatf("%s: pred_wait %0b on %0d, expected 1 on %0d", what, seen.pred_wait[0],
+                                 seen.pred_store_age[0], age + 8'd1));
         end
         put_squash(age);
         tick(4);
@@ -1863,6 +2045,458 @@ module mdu_tb;
         prediction_probe(1'b1);
         counter_traffic();
         check_counters(5);
+
+        // STATUS in each of the first fabric cycles after a fabric reset
+        fabric_reset_status();
+        fabric_reset_status();
+        bus_transfer_types();
+    endtask
+
+    // One transfer of the given type; returns its response and wait states
+    task automatic typed_transfer(logic [1:0] trans, bit write, logic [11:0] addr, logic [31:0] wdata,
+                                  output bit error, output logic [31:0] rdata, output int waits);
+        bit aborted;
+        ahb_transfer(write, addr, 3'b010, wdata, error, rdata, aborted, trans);
+        waits = last_transfer_waits;
+        if (aborted) begin
+            bench_fail($sformatf("transfer type %0d at 0x%03h aborted", trans, addr));
+        end
+    endtask
+
+    // SEQ is taken as NONSEQ, IDLE and BUSY with hsel are ignored
+    task automatic bus_transfer_types();
+        logic [31:0] value;
+        bit          error;
+        int          waits;
+
+        typed_transfer(2'b11, 1'b1, 12'h00C, 32'h0000_00A5, error, value, waits);
+        ahb_expect(12'h00C, 32'h0000_00A5);
+        typed_transfer(2'b01, 1'b1, 12'h00C, 32'h0000_01FF, error, value, waits);
+        if (error || (waits != 0)) begin
+            bench_fail($sformatf("BUSY write: error %0b after %0d wait states, expected OKAY with none", error, waits));
+        end
+        ahb_expect(12'h00C, 32'h0000_00A5);
+        typed_transfer(2'b00, 1'b1, 12'h00C, 32'h0000_0111, error, value, waits);
+        if (error || (waits != 0)) begin
+            bench_fail($sformatf("IDLE write: error %0b after %0d wait states, expected OKAY with none", error, waits));
+        end
+        ahb_expect(12'h00C, 32'h0000_00A5);
+        typed_transfer(2'b11, 1'b0, 12'h00C, 32'h0, error, value, waits);
+        if (error || (waits != 0) || (value !== 32'h0000_00A5)) begin
+            bench_fail($sformatf("SEQ read of TABLE_INDEX: error %0b, %0d wait states, data %h", error, waits, value));
+        end
+
+        // core-side registers
+        typed_transfer(2'b01, 1'b1, 12'h000, 32'h0000_0000, error, value, waits);
+        typed_transfer(2'b00, 1'b1, 12'h004, 32'h0000_0010, error, value, waits);
+        if (error || (waits != 0)) begin
+            bench_fail($sformatf("IDLE write of CLEAR_INTERVAL: error %0b after %0d wait states", error, waits));
+        end
+        ahb_expect(12'h000, 32'h0000_000F);
+        ahb_expect(12'h004, 32'h0010_0000);
+        prediction_probe(1'b1);
+        model.set_prediction(PREDICT_UNKNOWN, 0);
+        typed_transfer(2'b11, 1'b1, 12'h000, 32'h0000_000E, error, value, waits);
+        if (error || (waits == 0)) begin
+            bench_fail($sformatf("SEQ write of CTRL: error %0b after %0d wait states, expected a core-side OKAY", error, waits));
+        end
+        if (!error) begin
+            note_write(12'h000, 32'h0000_000E);
+        end
+        ahb_expect(12'h000, 32'h0000_000E);
+        prediction_probe(1'b0);
+        typed_transfer(2'b01, 1'b0, 12'h040, 32'h0, error, value, waits);
+        if (error || (waits != 0)) begin
+            bench_fail($sformatf("BUSY read of COUNT0: error %0b after %0d wait states", error, waits));
+        end
+        typed_transfer(2'b11, 1'b0, 12'h040, 32'h0, error, value, waits);
+        if (error || (waits == 0)) begin
+            bench_fail($sformatf("SEQ read of COUNT0: error %0b after %0d wait states", error, waits));
+        end
+        ahb_write(12'h000, 32'h0000_000F);
+        prediction_probe(1'b1);
+    endtask
+
+    // The core keeps running through a fabric reset, so STATUS bit 0 reads
+    // zero from the first transfer on and a core-side read gets OKAY.
+    task automatic fabric_reset_status();
+        logic [31:0] value;
+        bit          error;
+        fabric_reset(3);
+        fork
+            ahb_expect(12'h008, 32'h0, 32'h1);
+            ahb_expect(12'h008, 32'h0, 32'h1);
+            ahb_expect(12'h008, 32'h0, 32'h1);
+            ahb_expect(12'h008, 32'h0, 32'h1);
+            ahb_expect(12'h008, 32'h0, 32'h1);
+            ahb_read(12'h04C, value, error);
+        join
+        if (error) begin
+            bench_fail("COUNT3 read just after a fabric reset: ERROR response");
+        end
+        wait_resend();
+        model.set_prediction(PREDICT_ON, now() + 8);
+    endtask
+
+    // ========================================================================
+    // Training: sets, merging, confidence, queue drops, sweeps
+    // ========================================================================
+
+    // Store and load PCs of pair i never share a store-set word
+    function automatic logic [11:0] pair_store_pc(int i);
+        return {8'h10 + 8'(i), 2'(i % 4), 2'(i / 8)};
+    endfunction
+
+    function automatic logic [11:0] pair_load_pc(int i);
+        return {8'h80 + 8'(i), 2'((i + 1) % 4), 2'(i % 4)};
+    endfunction
+
+    function automatic logic [31:0] pair_word(logic [11:0] store_pc, logic [11:0] load_pc, logic [1:0] confidence);
+        return {1'b1, 1'b0, confidence, store_pc, 4'h0, load_pc};
+    endfunction
+
+    task automatic expect_pair_word(logic [11:0] load_pc, logic [31:0] expected);
+        ahb_write(12'h00C, {23'h0, load_pc[8:0]});
+        ahb_expect(12'h010, expected);
+        ahb_expect(12'h014, 32'h0);
+    endtask
+
+    // Violations in successive cycles, each store flushing its own older load.
+    // The load PCs share bank 3 with the dispatch that hold_bank drives.
+    bit         hold_bank;
+    logic [7:0] hold_age;
+
+    always @(core_checked) begin
+        if (hold_bank) begin
+            put_dispatch(0, 1'b0, 12'hF03, hold_age);
+        end
+    end
+
+    task automatic violation_burst(int count, logic [7:0] load_word, logic [7:0] store_word);
+        logic [39:3] line;
+        logic [7:0]  base;
+        line = 37'h08_0000_0000 + 37'(load_word) * 37'd64;
+        base = fresh_age();
+        for (int k = 0; k < count; k++) begin
+            put_dispatch(1, 1'b1, {store_word + 8'(k), 2'b00, 2'b01}, base + 8'(k));
+            tick();
+        end
+        for (int k = 0; k < count; k += 2) begin
+            put_load(0, line + 37'(k), 8'hFF, base + 8'(20 - k), {load_word + 8'(k), 2'b10, 2'b11}, 1'b1);
+            put_load(1, line + 37'(k + 1), 8'hFF, base + 8'(19 - k), {load_word + 8'(k + 1), 2'b10, 2'b11}, 1'b1);
+            tick();
+        end
+        tick(2);
+        for (int k = 0; k < count + 2; k++) begin
+            if (k < count) begin
+                put_store(line + 37'(k), 8'h0F, base + 8'(k), {store_word + 8'(k), 2'b00, 2'b01});
+                put_data(base + 8'(k), 64'(k));
+            end
+            tick();
+            if (k >= 2) begin
+                expect_flush(1, base + 8'(20 - (k - 2)), "violation burst");
+            end
+        end
+        tick();
+        put_commit(base + 8'd20);
+        tick(4);
+    endtask
+
+    function automatic logic [11:0] burst_load_pc(logic [7:0] load_word, int k);
+        return {load_word + 8'(k), 2'b10, 2'b11};
+    endfunction
+
+    function automatic logic [11:0] burst_store_pc(logic [7:0] store_word, int k);
+        return {store_word + 8'(k), 2'b00, 2'b01};
+    endfunction
+
+    // Lookups with slot 1 losing to a slot-0 store, one group a cycle: a
+    // lookup is made exactly when no sweep runs in its cycle 1
+    task automatic sweep_lookups(int cycles, ref bit made [$]);
+        logic [7:0] age;
+        age = fresh_age();
+        made.delete();
+        for (int t = 0; t < cycles + 2; t++) begin
+            if (t < cycles) begin
+                put_dispatch(0, 1'b1, 12'h442, age);
+                put_dispatch(1, 1'b0, 12'h452, age + 8'd1);
+            end
+            tick();
+            if (t >= 2) begin
+                made.push_back(seen.pred_wait[1]);
+            end
+        end
+        put_squash(age);
+        tick(4);
+    endtask
+
+    // Runs of lookups and of sweeps with their first cycles; the first and
+    // last runs may be cut short
+    function automatic void lookup_runs(bit made [$], int first_cycle, ref int lookups [$], ref int sweeps [$],
+                                        ref int lookup_starts [$]);
+        int length;
+        lookups.delete();
+        sweeps.delete();
+        lookup_starts.delete();
+        length = 1;
+        for (int t = 1; t <= made.size(); t++) begin
+            if ((t < made.size()) && (made[t] == made[t - 1])) begin
+                length++;
+            end else begin
+                if (made[t - 1]) begin
+                    lookups.push_back(length);
+                    lookup_starts.push_back(first_cycle + t - length);
+                end else begin
+                    sweeps.push_back(length);
+                end
+                length = 1;
+            end
+        end
+    endfunction
+
+    task automatic check_sweep_period(int interval, int expect_gap, int cycles);
+        bit    made [$];
+        int    lookups [$];
+        int    sweeps [$];
+        int    lookup_starts [$];
+        int    first_cycle;
+        string lengths;
+        ahb_write(12'h004, 32'(interval));
+        first_cycle = now() + 1;
+        sweep_lookups(cycles, made);
+        // back-to-back sweeps leave no lookup once the first has started
+        if (expect_gap == 0) begin
+            bit swept;
+            int made_count;
+            int first_made;
+            swept      = 0;
+            made_count = 0;
+            first_made = -1;
+            foreach (made[t]) begin
+                swept = swept || !made[t];
+                if (swept && made[t]) begin
+                    made_count++;
+                    if (first_made < 0) begin
+                        first_made = first_cycle + t;
+                    end
+                end
+            end
+            if (!swept || (made_count != 0)) begin
+                bench_fail($sformatf("CLEAR_INTERVAL %0d: lookups made in %0d cycles between sweeps, first in cycle %0d, expected none",
+                                     interval, made_count, first_made));
+            end
+            return;
+        end
+        lookup_runs(made, first_cycle, lookups, sweeps, lookup_starts);
+        if (made[0]) begin
+            void'(lookups.pop_front());
+            void'(lookup_starts.pop_front());
+        end else begin
+            void'(sweeps.pop_front());
+        end
+        if (made[$]) begin
+            void'(lookups.pop_back());
+            void'(lookup_starts.pop_back());
+        end else begin
+            void'(sweeps.pop_back());
+        end
+        if (sweeps.size() < 2) begin
+            bench_fail($sformatf("CLEAR_INTERVAL %0d: %0d whole sweeps in %0d cycles", interval, sweeps.size(), cycles));
+        end
+        foreach (sweeps[i]) begin
+            if (sweeps[i] != 256) begin
+                bench_fail($sformatf("CLEAR_INTERVAL %0d: sweep of %0d cycles, expected 256", interval, sweeps[i]));
+            end
+        end
+        foreach (lookups[i]) begin
+            if (lookups[i] != expect_gap) begin
+                bench_fail($sformatf("CLEAR_INTERVAL %0d: lookups made in %0d cycles from cycle %0d between sweeps, expected %0d",
+                                     interval, lookups[i], lookup_starts[i], expect_gap));
+            end
+        end
+        lengths = "";
+        foreach (lookups[i]) begin
+            lengths = {lengths, $sformatf(" %0d", lookups[i])};
+        end
+        $display("CLEAR_INTERVAL %0d: %0d sweeps of 256 cycles, lookup runs between them:%s", interval, sweeps.size(),
+                 lengths);
+    endtask
+
+    task automatic run_train();
+        logic [11:0] merge_load_pc;
+        logic [11:0] merge_store_pc;
+        logic [11:0] wrap_store_pc;
+        logic [11:0] wrap_load_pc;
+        logic [11:0] word_store_pc;
+        logic [11:0] word_load_pc;
+        bit          made [$];
+        int          first_gap;
+        int          write_start;
+        int          write_end;
+        int          lookup_start;
+
+        drn_ready_level = 1'b1;
+        core_reset();
+        sweep_wait();
+
+        // one new set for each of 32 pairs, numbered 0 to 31 from the reset
+        for (int i = 0; i < 32; i++) begin
+            train_pair(pair_store_pc(i), pair_load_pc(i), 37'h07_0000_0000 + 37'(i));
+        end
+        for (int i = 0; i < 32; i++) begin
+            pair_probe(pair_store_pc(i), pair_load_pc(i), 1'b0, 1'b1, $sformatf("set %0d, store in slot 0", i));
+            pair_probe(pair_store_pc(i), pair_load_pc(i), 1'b1, 1'b1, $sformatf("set %0d, store in slot 1", i));
+            pair_probe(pair_store_pc(i), pair_load_pc(i), 1'b1, 1'b1, $sformatf("set %0d, store in slot 1", i), 42);
+            pair_probe(pair_store_pc(i), pair_load_pc(i), 1'b1, 1'b1, $sformatf("set %0d, store in slot 1", i), 85);
+            double_store_probe(pair_store_pc(i), pair_load_pc(i), $sformatf("set %0d, stores in both slots", i));
+            pair_probe(pair_store_pc(i), pair_load_pc((i + 1) % 32), 1'b0, 1'b0,
+                       $sformatf("set %0d against set %0d", i, (i + 1) % 32));
+        end
+        for (int i = 0; i < 32; i += 3) begin
+            expect_pair_word(pair_load_pc(i), pair_word(pair_store_pc(i), pair_load_pc(i), 2'd0));
+        end
+
+        // both PCs have sets: both take the smaller one
+        train_pair(pair_store_pc(3), pair_load_pc(9), 37'h07_0000_0100);
+        pair_probe(pair_store_pc(3), pair_load_pc(9), 1'b0, 1'b1, "load 9 merged into set 3");
+        pair_probe(pair_store_pc(9), pair_load_pc(9), 1'b0, 1'b0, "load 9 left set 9");
+        pair_probe(pair_store_pc(3), pair_load_pc(3), 1'b0, 1'b1, "set 3 after the merge");
+        expect_pair_word(pair_load_pc(9), pair_word(pair_store_pc(3), pair_load_pc(9), 2'd0));
+        train_pair(pair_store_pc(20), pair_load_pc(5), 37'h07_0000_0101);
+        pair_probe(pair_store_pc(20), pair_load_pc(5), 1'b0, 1'b1, "store 20 merged into set 5");
+        pair_probe(pair_store_pc(20), pair_load_pc(20), 1'b0, 1'b0, "store 20 left set 20");
+        pair_probe(pair_store_pc(5), pair_load_pc(5), 1'b0, 1'b1, "set 5 after the merge");
+
+        // one PC has a set: the other joins it, and no set is opened
+        merge_load_pc  = {8'hA0, 2'b00, 2'b11};
+        merge_store_pc = {8'h30, 2'b01, 2'b10};
+        train_pair(pair_store_pc(7), merge_load_pc, 37'h07_0000_0102);
+        pair_probe(pair_store_pc(7), merge_load_pc, 1'b0, 1'b1, "new load joins set 7");
+        train_pair(merge_store_pc, pair_load_pc(11), 37'h07_0000_0103);
+        pair_probe(merge_store_pc, pair_load_pc(11), 1'b0, 1'b1, "new store joins set 11");
+
+        // the set counter wrapped after 32 sets, so the next new set is 0
+        wrap_store_pc = {8'h31, 2'b10, 2'b00};
+        wrap_load_pc  = {8'hA1, 2'b01, 2'b01};
+        train_pair(wrap_store_pc, wrap_load_pc, 37'h07_0000_0104);
+        pair_probe(wrap_store_pc, wrap_load_pc, 1'b0, 1'b1, "pair after the wrap");
+        pair_probe(pair_store_pc(0), wrap_load_pc, 1'b0, 1'b1, "set 0 again after the wrap");
+
+        // both PCs in one store-set word, then set 1
+        word_store_pc = {8'hC0, 2'b00, 2'b10};
+        word_load_pc  = {8'hC0, 2'b11, 2'b10};
+        train_pair(word_store_pc, word_load_pc, 37'h07_0000_0105);
+        pair_probe(word_store_pc, word_load_pc, 1'b0, 1'b1, "pair in one store-set word");
+        pair_probe(pair_store_pc(1), word_load_pc, 1'b0, 1'b1, "set 1 shared with the one-word pair");
+        expect_pair_word(word_load_pc, pair_word(word_store_pc, word_load_pc, 2'd0));
+
+        // confidence: the same pair raises it to 3, another pair lowers it
+        // and takes the word once it is zero
+        for (int n = 1; n <= 4; n++) begin
+            train_pair(pair_store_pc(0), pair_load_pc(0), 37'h07_0000_0000);
+            expect_pair_word(pair_load_pc(0), pair_word(pair_store_pc(0), pair_load_pc(0), 2'(n > 3 ? 3 : n)));
+        end
+        for (int n = 2; n >= -1; n--) begin
+            train_pair(pair_store_pc(2), pair_load_pc(0), 37'h07_0000_0000);
+            if (n >= 0) begin
+                expect_pair_word(pair_load_pc(0), pair_word(pair_store_pc(0), pair_load_pc(0), 2'(n)));
+            end else begin
+                expect_pair_word(pair_load_pc(0), pair_word(pair_store_pc(2), pair_load_pc(0), 2'd0));
+            end
+        end
+
+        // the queue holds four violations while dispatch keeps their bank busy
+        counters_cleared();
+        ahb_expect(12'h05C, 32'h0);
+        hold_age  = fresh_age() + 8'd100;
+        hold_bank = 1;
+        tick(2);
+        violation_burst(8, 8'hD0, 8'hE0);
+        ahb_expect(12'h05C, 32'd4);
+        hold_bank = 0;
+        tick(60);
+        for (int k = 0; k < 8; k++) begin
+            expect_pair_word(burst_load_pc(8'hD0, k),
+                             (k < 4) ? pair_word(burst_store_pc(8'hE0, k), burst_load_pc(8'hD0, k), 2'd0) : 32'h0);
+        end
+        pair_probe(burst_store_pc(8'hE0, 1), burst_load_pc(8'hD0, 1), 1'b0, 1'b1, "queued violation trained");
+        pair_probe(burst_store_pc(8'hE0, 5), burst_load_pc(8'hD0, 5), 1'b0, 1'b0, "dropped violation");
+
+        // TRAIN_EN clear: queued violations are still trained, new ones are
+        // neither queued nor counted
+        hold_bank = 1;
+        tick(2);
+        violation_burst(4, 8'hD8, 8'hE8);
+        ahb_write(12'h000, 32'h0000_000D);
+        violation_burst(6, 8'hDC, 8'hEC);
+        ahb_expect(12'h05C, 32'd4);
+        hold_bank = 0;
+        tick(60);
+        for (int k = 0; k < 4; k++) begin
+            expect_pair_word(burst_load_pc(8'hD8, k),
+                             pair_word(burst_store_pc(8'hE8, k), burst_load_pc(8'hD8, k), 2'd0));
+        end
+        for (int k = 0; k < 6; k++) begin
+            expect_pair_word(burst_load_pc(8'hDC, k), 32'h0);
+        end
+        put_squash(hold_age);
+        tick(4);
+        ahb_write(12'h000, 32'h0000_000F);
+
+        // periodic sweeps clear the store-set table and leave the violation table
+        model.set_prediction(PREDICT_UNKNOWN, 0);
+        pair_probe(pair_store_pc(4), pair_load_pc(4), 1'b0, 1'b1, "set 4 before a periodic sweep");
+        check_sweep_period(40, 40, 900);
+        pair_probe(pair_store_pc(4), pair_load_pc(4), 1'b0, 1'b0, "set 4 after a periodic sweep");
+        expect_pair_word(pair_load_pc(4), pair_word(pair_store_pc(4), pair_load_pc(4), 2'd0));
+        check_sweep_period(1, 1, 800);
+
+        // CLEAR_EN clear: the running sweep ends, and no other starts
+        ahb_write(12'h000, 32'h0000_000B);
+        model.set_prediction(PREDICT_UNKNOWN, 0);
+        tick(300);
+        sweep_lookups(400, made);
+        foreach (made[t]) begin
+            if (!made[t]) begin
+                bench_fail($sformatf("sweep with CLEAR_EN clear, lookup %0d of 400", t));
+                break;
+            end
+        end
+
+        // a smaller interval written during a count takes effect at once
+        ahb_write(12'h004, 32'd3000);
+        ahb_write(12'h000, 32'h0000_000F);
+        model.set_prediction(PREDICT_UNKNOWN, 0);
+        tick(400);
+        lookup_start = now() + 1;
+        fork
+            sweep_lookups(300, made);
+            begin
+                hclk_wait(10);
+                write_start = now();
+                ahb_write(12'h004, 32'd100);
+                write_end = now();
+            end
+        join
+        first_gap = -1;
+        foreach (made[t]) begin
+            if (!made[t] && (first_gap < 0)) begin
+                first_gap = lookup_start + t;
+            end
+        end
+        if ((first_gap < write_start) || (first_gap > write_end + 3)) begin
+            bench_fail($sformatf("interval cut to 100 after 400 cycles: write from cycle %0d to %0d, first sweep cycle %0d",
+                                 write_start, write_end, first_gap));
+        end
+    endtask
+
+    // An interval of zero gives sweeps back to back, every 256 cycles
+    task automatic run_sweep();
+        drn_ready_level = 1'b1;
+        core_reset();
+        sweep_wait();
+        model.set_prediction(PREDICT_UNKNOWN, 0);
+        check_sweep_period(0, 0, 800);
     endtask
 
     // ========================================================================
@@ -1879,6 +2513,7 @@ module mdu_tb;
         rst_n_level         = 1'b0;
         drn_ready_level     = 1'b1;
         hresetn_level       = 1'b0;
+        hold_bank           = 0;
         hsel                = 1'b0;
         haddr               = '0;
         htrans              = 2'b00;
@@ -1902,6 +2537,8 @@ module mdu_tb;
         reset_release_cycle = 0;
         counters_cleared();
         model = new();
+        void'($value$plusargs("trace_from=%d", model.trace_from));
+        void'($value$plusargs("trace_to=%d", model.trace_to));
 
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
@@ -1924,6 +2561,8 @@ module mdu_tb;
             "predict":  run_predict();
             "reset":    run_reset();
             "control":  run_control();
+            "train":    run_train();
+            "sweep":    run_sweep();
             default:    bench_fail({"unknown test ", test_name});
         endcase
 
