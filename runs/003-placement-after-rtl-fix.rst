@@ -36,7 +36,7 @@ The repair log ends::
 
     final |  16 | 1043 | 561 | 76 | 205 | +0.7% | -129.334 | -34233.2 | -7360.1 | 279 | u_load_check0.search_match\[31\]$_DFF_P_/D
 
-The layout picture is ``003-placement.png``. The load queue now lies against
+The load queue now lies against
 the south-west edge, the store address buffer in the south middle and the
 store data buffer in the east.
 
