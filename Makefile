@@ -37,7 +37,7 @@ slvt_report = SLVT_INPUT=$(1) openroad -exit -no_init scripts/slvt_report.tcl > 
               || { sed -n '/^SLVT report/,$$p' $@; exit 1; }; tail -n 1 $@
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan place cts route finish test test-slvt test-checks check-floorplan ci model \
+.PHONY: all tech synth floorplan place cts route finish test test-slvt test-checks check-floorplan test-floorplan ci model \
         early early-synth signoff clean FORCE
 
 all: finish
@@ -152,10 +152,40 @@ $(REPORTS)/final_slvt.txt: $(BUILD_DIR)/6_final.odb scripts/slvt_report.tcl
 	@$(call slvt_report,$<)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS        := $(BUILD_DIR)/views
+VIEW_CORNERS := SS FF
+VIEW_FILES   := $(VIEWS)/mdu.lef $(VIEWS)/mdu.v $(VIEWS)/mdu.pins \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdu_$(corner).lib $(VIEWS)/mdu_$(corner).spef) \
+                $(VIEWS)/mdu_func.sdc $(VIEWS)/mdu_shift.sdc
+
+.PHONY: views
+views: $(VIEW_FILES)
+
+$(VIEWS)/mdu.lef: $(REPORTS)/final_slvt.txt flow/views_abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(call run_logged,$(OPENROAD) flow/views_abstract.tcl,views_abstract)
+
+# One corner a session, so that each model keeps its own clock-to-output
+$(VIEWS)/mdu_%.lib $(VIEWS)/mdu_%.spef: $(REPORTS)/final_slvt.txt flow/views_corner.tcl $(FLOW_SDC)
+	@mkdir -p $(VIEWS)
+	$(call run_logged,VIEWS_CORNER=$* $(OPENROAD) flow/views_corner.tcl,views_$*)
+
+$(VIEWS)/mdu.v: $(REPORTS)/final_slvt.txt
+	@mkdir -p $(VIEWS)
+	cp $(BUILD_DIR)/6_final.v $@
+
+$(VIEWS)/%: constraints/%
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# ----------------------------------------------------------------------------
 # Tests and sign-off
 # ----------------------------------------------------------------------------
 
-test: test-slvt test-checks
+test: test-slvt test-checks test-floorplan test-scan-sim test-xcheck
 
 # The stage log check must fail on a constraint that matches nothing and on
 # an unconstrained endpoint, and pass on a clean log
@@ -168,6 +198,48 @@ test-checks:
 	@scripts/check_stage_log.sh tests/cases/stage_log_clean.log
 	@echo "test-checks: tests/cases/stage_log_clean.log passes"
 
+# ----------------------------------------------------------------------------
+# Scan shift and reset simulations
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-sim test-scan-sim xcheck test-xcheck
+
+SCAN_NETLIST := $(BUILD_DIR)/3_place.v
+SCAN_CHAINS  := $(REPORTS)/scan_chains.txt
+SCAN_FAULTS  := break swap
+
+scan-sim: $(BUILD_DIR)/3_place.odb
+	@python3 scripts/scan_shift_sim.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --out $(BUILD_DIR)/scan_sim
+
+# A broken link and a swap of two flops in one chain must each fail the
+# shift simulation, with exit 1 and not for a tool problem
+test-scan-sim: $(BUILD_DIR)/3_place.odb
+	@mkdir -p $(BUILD_DIR)/scan_sim_cases $(LOGS)
+	@for fault in $(SCAN_FAULTS); do \
+	  python3 tests/cases/scan_chain_fault.py $$fault $(SCAN_NETLIST) $(SCAN_CHAINS) \
+	      $(BUILD_DIR)/scan_sim_cases/$$fault.v || { echo "test-scan-sim: fault $$fault not planted"; exit 1; }; \
+	  python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/scan_sim_cases/$$fault.v --chains $(SCAN_CHAINS) \
+	      --out $(BUILD_DIR)/scan_sim_cases/$$fault > $(LOGS)/scan_sim_$$fault.log 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ] || ! grep -Eq '^scan_shift_sim: FAIL, [0-9]+ mismatches' $(LOGS)/scan_sim_$$fault.log; then \
+	      echo "test-scan-sim: fault $$fault gave exit $$status"; tail -n 5 $(LOGS)/scan_sim_$$fault.log; exit 1; fi; \
+	  echo "test-scan-sim: $$fault fails, as it must: $$(tail -n 1 $(LOGS)/scan_sim_$$fault.log)"; \
+	  rm -f $(BUILD_DIR)/scan_sim_cases/$$fault.v; done
+
+xcheck:
+	@python3 scripts/reset_xcheck.py --rtl rtl --models models --out $(BUILD_DIR)/xcheck
+
+# The RTL without the hreadyout reset must fail with hreadyout unknown
+test-xcheck:
+	@mkdir -p $(LOGS)
+	@rm -rf $(BUILD_DIR)/xcheck_case
+	@tests/cases/reset_xcheck_fault.sh $(BUILD_DIR)/xcheck_case/rtl
+	@python3 scripts/reset_xcheck.py --rtl $(BUILD_DIR)/xcheck_case/rtl --models models \
+	    --out $(BUILD_DIR)/xcheck_case > $(LOGS)/xcheck_case.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q ': hreadyout unknown at cycle' $(LOGS)/xcheck_case.log; then \
+	    echo "test-xcheck: the case gave exit $$status"; tail -n 5 $(LOGS)/xcheck_case.log; exit 1; fi; \
+	echo "test-xcheck: the RTL without the hreadyout reset fails, as it must: $$(tail -n 1 $(LOGS)/xcheck_case.log)"
+
 # The floorplan check must pass on the placed design and catch each planted
 # fault on its own item
 FLOORPLAN_FAULTS := pin_moved:pins macro_rotated:macros cell_in_keepout:keepout_cells unit_moved:unit_placement \
@@ -175,6 +247,8 @@ FLOORPLAN_FAULTS := pin_moved:pins macro_rotated:macros cell_in_keepout:keepout_
 
 check-floorplan: $(BUILD_DIR)/3_place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+test-floorplan: $(BUILD_DIR)/3_place.odb
 	@for case in $(FLOORPLAN_FAULTS); do fault=$${case%%:*}; item=$${case##*:}; \
 	  FAULT=$$fault OUTPUT=$(BUILD_DIR)/fault_$$fault.odb openroad -exit -no_init tests/cases/floorplan_faults.tcl \
 	      > $(LOGS)/fault_$$fault.log 2>&1 || { echo "check-floorplan: fault $$fault not planted"; exit 1; }; \

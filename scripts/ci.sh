@@ -49,9 +49,16 @@ step early signoff_step "$out/early.signoff.log" --early build/mdu/3_place.odb -
 # Floorplan and scan targets on the placed database
 step floorplan make check-floorplan
 
+# Scan shift through every chain of the placed netlist
+step scan make scan-sim
+
+# Control outputs known after each reset, four-state
+step xcheck make xcheck
+
 # Own checks, each on its bad input too
 step slvt make test-slvt
 step checks make test-checks
+step xcheck-case make test-xcheck
 
 echo
 if [ $failed -gt 0 ]; then
