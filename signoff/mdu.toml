@@ -35,6 +35,17 @@ name  = "fakeram7_128x64"
 model = ["models/fakeram7_128x64.sv"]
 
 # ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+
+# The sustained workload gives the activity, over its measured window only.
+# The supplies are fed at the block's M9 pins, as in the SoC.
+[power]
+workload = "test=workload"
+from_ns  = "workload_start_ns"
+to_ns    = "workload_end_ns"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
