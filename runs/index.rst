@@ -1,0 +1,25 @@
+.. ============================================================================
+.. index.rst : table of flow runs
+.. ============================================================================
+
+=====================
+Norite-MDU flow runs
+=====================
+
+Every run that decided something is listed below, with the stage it reached
+and its main figures. Setup figures are at SS and hold figures at FF, both
+with 5% derates and the specification's uncertainty. A dash marks a figure
+that the run did not reach. Each run has a record of its own in this folder.
+
+===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
+Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Overflow   DRC    Cells           Area (um2)
+===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
+001   first synthesis           synthesis   -363       -22.9      --        --         --     48,720          9,315
+002   first placement           placement   -1,532     -520.6     -6.8      --         --     45,055          7,327
+003   after RTL timing fix      placement   -127.7     -7.1       -6.8      --         --     45,220          7,383
+004   partial-result change     placement   -41.3      -0.41      -5.8      --         --     45,418          7,414
+===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
+
+Synthesis figures have ideal clocks and no wires. Placement figures use
+placement parasitics and ideal clocks, and their hold column is at SS. Cell
+counts leave out taps and macros, and the area is that of the standard cells.
