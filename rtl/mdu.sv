@@ -154,6 +154,9 @@ module mdu #(
     logic [ENTRIES-1:0]      data_write;
     logic [ENTRIES-1:0]      load0_match;
     logic [ENTRIES-1:0]      load1_match;
+    logic                    load0_newest;
+    logic                    load1_newest;
+    logic                    newest_with_data;
     logic [ENTRIES-1:0][7:0] entry_mask;
     logic [ENTRIES-1:0]      entry_data_present;
     logic [ENTRIES-1:0]      below_tail;
@@ -179,6 +182,9 @@ module mdu #(
         .ld1_age            (ld1_age),
         .load0_match        (load0_match),
         .load1_match        (load1_match),
+        .load0_newest       (load0_newest),
+        .load1_newest       (load1_newest),
+        .newest_with_data   (newest_with_data),
         .entry_mask         (entry_mask),
         .entry_data_present (entry_data_present),
         .below_tail         (below_tail),
@@ -203,6 +209,7 @@ module mdu #(
     logic [7:0][ENTRIES-1:0] load1_select;
     logic [63:0]             load0_data;
     logic [63:0]             load1_data;
+    logic [63:0]             latest_data;
 
     mdu_store_data_buffer #(
         .ENTRIES (ENTRIES)
@@ -210,8 +217,10 @@ module mdu #(
         .clk          (clk),
         .rst_n        (core_rst_n),
         .scan_en      (scan_en),
+        .sd_valid     (sd_valid),
         .data_write   (data_write),
         .sd_data      (sd_data),
+        .latest_data  (latest_data),
         .load0_select (load0_select),
         .load1_select (load1_select),
         .load0_data   (load0_data),
@@ -268,6 +277,10 @@ module mdu #(
         .match              (load0_match),
         .ld_entry           (ld0_entry),
         .dropped            (ld0_dropped),
+        .newest_match       (load0_newest),
+        .st_mask            (st_mask),
+        .st_age             (st_age),
+        .newest_with_data   (newest_with_data),
         .flush_valid        (south_flush_valid),
         .flush_age          (south_flush_age),
         .flush_selected     (south_flush_selected),
@@ -277,6 +290,7 @@ module mdu #(
         .below_tail         (below_tail),
         .byte_select        (load0_select),
         .merged_data        (load0_data),
+        .latest_data        (latest_data),
         .entry_remove       (entry_remove),
         .fwd_valid          (fwd0_valid),
         .fwd_age            (fwd0_age),
@@ -298,6 +312,10 @@ module mdu #(
         .match              (load1_match),
         .ld_entry           (ld1_entry),
         .dropped            (ld1_dropped),
+        .newest_match       (load1_newest),
+        .st_mask            (st_mask),
+        .st_age             (st_age),
+        .newest_with_data   (newest_with_data),
         .flush_valid        (south_flush_valid),
         .flush_age          (south_flush_age),
         .flush_selected     (south_flush_selected),
@@ -307,6 +325,7 @@ module mdu #(
         .below_tail         (below_tail),
         .byte_select        (load1_select),
         .merged_data        (load1_data),
+        .latest_data        (latest_data),
         .entry_remove       (entry_remove),
         .fwd_valid          (fwd1_valid),
         .fwd_age            (fwd1_age),
@@ -359,8 +378,8 @@ module mdu #(
         .st_age          (st_age),
         .commit_valid    (commit_valid),
         .commit_age      (commit_age),
-        .cmt_squash      (cmt_squash),
-        .cmt_squash_age  (cmt_squash_age),
+        .squash_valid    (squash_valid),
+        .squash_age      (squash_age),
         .flush_valid     (south_flush_valid),
         .flush_age       (south_flush_age),
         .leave0          (load0_leave),
@@ -402,6 +421,24 @@ module mdu #(
     logic        event_bank_conflict;
     logic [1:0]  event_predicted_waits;
     logic        event_training_drop;
+    logic        resolve_valid;
+    logic [7:0]  resolve_age;
+
+    // The predictor sees each store at st_ one cycle late, from a register
+    // by the store port, because the last-store table lies at the north
+    // edge. A lookup can then name a store that reached st_ in its cycle 2,
+    // which the prediction rules allow.
+    always_ff @(posedge clk) begin
+        if (!core_rst_n) begin
+            resolve_valid <= 1'b0;
+        end else begin
+            resolve_valid <= st_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        resolve_age <= st_age;
+    end
 
     mdu_predictor u_predictor (
         .clk                   (clk),
@@ -417,8 +454,8 @@ module mdu #(
         .pred_wait             (pred_wait),
         .pred_store_age0       (pred_store_age0),
         .pred_store_age1       (pred_store_age1),
-        .store_resolve_valid   (st_valid),
-        .store_resolve_age     (st_age),
+        .store_resolve_valid   (resolve_valid),
+        .store_resolve_age     (resolve_age),
         .squash_valid          (squash_valid),
         .squash_age            (squash_age),
         .violation_valid       (violation_valid),

@@ -53,6 +53,6 @@ module mdu_flush_register (
     // has removed its range from the queue before the next select.
     assign covered     = previous_valid & at_or_younger(selected_age, previous_age);
     assign flush_valid = selected_valid & ~covered;
-    assign flush_age   = selected_age & {8{~covered}};
+    assign flush_age   = selected_age & {8{flush_valid}};
 
 endmodule

@@ -17,6 +17,12 @@ module mdu_load_check #(
     input  logic [$clog2(ENTRIES)-1:0] ld_entry,
     output logic                       dropped,
 
+    // Cycle 1: store at st_ with the load's address
+    input  logic                       newest_match,
+    input  logic [7:0]                 st_mask,
+    input  logic [7:0]                 st_age,
+    input  logic                       newest_with_data,
+
     // Flush register copy: flush in effect, and the register as loaded
     input  logic                       flush_valid,
     input  logic [7:0]                 flush_age,
@@ -29,6 +35,7 @@ module mdu_load_check #(
     input  logic [ENTRIES-1:0]         below_tail,
     output logic [7:0][ENTRIES-1:0]    byte_select,
     input  logic [63:0]                merged_data,
+    input  logic [63:0]                latest_data,
     input  logic [ENTRIES-1:0]         entry_remove,
 
     // Cycle 3: result port
@@ -42,10 +49,28 @@ module mdu_load_check #(
 
     localparam int INDEX_BITS = $clog2(ENTRIES);
 
+    // Balanced 7-bit less-than, and the age order as the MSB difference XOR
+    // the borrow out of bit 6
+    function automatic logic below7(input logic [6:0] x, input logic [6:0] y);
+        logic [7:0] less;
+        logic [7:0] equal;
+        less  = {1'b0, ~x & y};
+        equal = {1'b1, ~(x ^ y)};
+        for (int span = 1; span < 8; span = span * 2) begin
+            for (int i = 0; i < 8; i += 2 * span) begin
+                less[i]  = less[i + span] | (equal[i + span] & less[i]);
+                equal[i] = equal[i + span] & equal[i];
+            end
+        end
+        return less[0];
+    endfunction
+
+    function automatic logic at_or_older(input logic [7:0] age, input logic [7:0] reference);
+        return ~(age[7] ^ reference[7] ^ below7(reference[6:0], age[6:0]));
+    endfunction
+
     function automatic logic at_or_younger(input logic [7:0] age, input logic [7:0] reference);
-        logic [7:0] difference;
-        difference = age - reference;
-        return difference < 8'h80;
+        return at_or_older(reference, age);
     endfunction
 
     // ------------------------------------------------------------------------
@@ -79,6 +104,19 @@ module mdu_load_check #(
         search_entry  <= ld_entry;
     end
 
+    // Newest store
+    logic       newest_found;
+    logic [7:0] newest_mask;
+    logic [7:0] newest_age;
+    logic       newest_data;
+
+    always_ff @(posedge clk) begin
+        newest_found <= newest_match;
+        newest_mask  <= st_mask;
+        newest_age   <= st_age;
+        newest_data  <= newest_with_data;
+    end
+
     // ------------------------------------------------------------------------
     // Cycle 2: youngest older store per byte
     // ------------------------------------------------------------------------
@@ -94,6 +132,14 @@ module mdu_load_check #(
 
     logic [INDEX_BITS-1:0] result_entry;
     logic                  result_held;
+    logic                  newest_older;
+    logic [7:0]            newest_byte;
+
+    // The newest store is younger than every buffer entry, so where it is
+    // older than the load and writes a byte of the load, it supplies that
+    // byte whatever the buffer select gives.
+    assign newest_older = newest_found & at_or_older(newest_age, search_age);
+    assign newest_byte  = {8{newest_older}} & newest_mask & search_mask;
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
         logic [ENTRIES-1:0] candidate;
@@ -112,9 +158,9 @@ module mdu_load_check #(
             .select     (byte_select[lane])
         );
 
-        assign supplied[lane]   = |candidate;
-        assign data_ready[lane] = |(byte_select[lane] & entry_data_present);
-        assign data[8*lane +: 8] = merged_data[8*lane +: 8] & {8{data_ready[lane]}};
+        assign supplied[lane]    = (|candidate) | newest_byte[lane];
+        assign data_ready[lane]  = newest_byte[lane] ? newest_data : |(byte_select[lane] & entry_data_present);
+        assign data[8*lane +: 8] = (newest_byte[lane] ? latest_data[8*lane +: 8] : merged_data[8*lane +: 8]) & {8{data_ready[lane]}};
     end
 
     assign hit     = (&(data_ready | ~search_mask)) & (|supplied);

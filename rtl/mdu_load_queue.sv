@@ -35,11 +35,11 @@ module mdu_load_queue #(
     input  logic [7:0]                 st_mask,
     input  logic [7:0]                 st_age,
 
-    // Removal: registered commit, squash at the port, flush copy
+    // Removal: registered commit and squash, flush copy
     input  logic                       commit_valid,
     input  logic [7:0]                 commit_age,
-    input  logic                       cmt_squash,
-    input  logic [7:0]                 cmt_squash_age,
+    input  logic                       squash_valid,
+    input  logic [7:0]                 squash_age,
     input  logic                       flush_valid,
     input  logic [7:0]                 flush_age,
 
@@ -63,16 +63,28 @@ module mdu_load_queue #(
     // Helpers
     // ------------------------------------------------------------------------
 
+    // Balanced 7-bit less-than, and the age order as the MSB difference XOR
+    // the borrow out of bit 6
+    function automatic logic below7(input logic [6:0] x, input logic [6:0] y);
+        logic [7:0] less;
+        logic [7:0] equal;
+        less  = {1'b0, ~x & y};
+        equal = {1'b1, ~(x ^ y)};
+        for (int span = 1; span < 8; span = span * 2) begin
+            for (int i = 0; i < 8; i += 2 * span) begin
+                less[i]  = less[i + span] | (equal[i + span] & less[i]);
+                equal[i] = equal[i + span] & equal[i];
+            end
+        end
+        return less[0];
+    endfunction
+
     function automatic logic at_or_older(input logic [7:0] age, input logic [7:0] reference);
-        logic [7:0] difference;
-        difference = reference - age;
-        return difference < 8'h80;
+        return ~(age[7] ^ reference[7] ^ below7(reference[6:0], age[6:0]));
     endfunction
 
     function automatic logic at_or_younger(input logic [7:0] age, input logic [7:0] reference);
-        logic [7:0] difference;
-        difference = age - reference;
-        return difference < 8'h80;
+        return at_or_older(reference, age);
     endfunction
 
     // OR of the bits below each position, as a Sklansky tree
@@ -124,29 +136,38 @@ module mdu_load_queue #(
     logic [ENTRIES-1:0] commit_now;
     logic [ENTRIES-1:0] kill;
     logic [ENTRIES-1:0] free;
+    logic [ENTRIES-1:0] first_free_onehot;
+    logic [ENTRIES-1:0] last_free_onehot;
     index_t             first_free;
     index_t             last_free;
-    logic [ENTRIES-1:0] write0;
-    logic [ENTRIES-1:0] write1;
+    logic               keep0;
+    logic               keep1;
+    logic [ENTRIES-1:0] take1;
     logic [ENTRIES-1:0] write;
 
-    // The two entries are found as indices and decoded with the port valid.
-    // The valid arrives late, and as a decoder input it cannot be folded
-    // into the search as the first link of a chain.
+    // The two entries are found from registers alone, and the late port
+    // valids enter only the last gate of the write enable, the valid bit
+    // and the data select.
     assign free       = ~entry_valid | commit_now | kill;
-    assign first_free = encode(free & ~or_below(free));
-    assign last_free  = encode(free & ~or_above(free));
+    assign first_free_onehot = free & ~or_below(free);
+    assign last_free_onehot  = free & ~or_above(free);
 
+    assign keep0 = ld0_valid & ~ld0_dropped;
+    assign keep1 = ld1_valid & ~ld1_dropped;
+
+    // With one free entry only one load can be valid, and ld1 takes the
+    // entry's data only when it is that load.
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            write0[i] = ld0_valid & (first_free == index_t'(i));
-            write1[i] = ld1_valid & (last_free == index_t'(i));
+            write[i] = (first_free_onehot[i] & ld0_valid) | (last_free_onehot[i] & ld1_valid);
+            take1[i] = last_free_onehot[i] & (~first_free_onehot[i] | ld1_valid);
         end
     end
 
-    assign write     = write0 | write1;
-    assign ld0_entry = first_free;
-    assign ld1_entry = last_free;
+    assign first_free = encode(first_free_onehot);
+    assign last_free  = encode(last_free_onehot);
+    assign ld0_entry  = first_free;
+    assign ld1_entry  = last_free;
 
     // ------------------------------------------------------------------------
     // Entries
@@ -175,11 +196,11 @@ module mdu_load_queue #(
         );
 
         always_ff @(posedge entry_clk) begin
-            address <= write0[i] ? ld0_addr : ld1_addr;
-            mask    <= write0[i] ? ld0_mask : ld1_mask;
-            age     <= write0[i] ? ld0_age : ld1_age;
-            pc      <= write0[i] ? ld0_pc : ld1_pc;
-            bypass  <= write0[i] ? ld0_bypass : ld1_bypass;
+            address <= take1[i] ? ld1_addr : ld0_addr;
+            mask    <= take1[i] ? ld1_mask : ld0_mask;
+            age     <= take1[i] ? ld1_age : ld0_age;
+            pc      <= take1[i] ? ld1_pc : ld0_pc;
+            bypass  <= take1[i] ? ld1_bypass : ld0_bypass;
         end
 
         assign entry_addr[i]   = address;
@@ -193,19 +214,20 @@ module mdu_load_queue #(
     // Removal
     // ------------------------------------------------------------------------
 
-    // The squash vector is formed from cmt_ in the cycle before it takes
-    // effect. It holds only loads already written and not leaving, so a load
-    // written at the end of that cycle, on the new path, is never in it.
+    // The squash vector is formed from the registered squash in the cycle in
+    // which it takes effect. The core sends no load at or younger than the
+    // squash age in the cycle of the squash at cmt_, so a load written at the
+    // end of that cycle, into a free or a leaving entry, is never in it.
     // A partial load leaves at the end of its cycle 3 but is not counted
     // free by the allocator, because its credit returns only in the next
     // cycle.
     logic [ENTRIES-1:0] flush_remove;
     logic [ENTRIES-1:0] remove;
-    logic [ENTRIES-1:0] kill_next;
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
             commit_now[i]   = commit_valid & at_or_older(entry_age[i], commit_age);
+            kill[i]         = squash_valid & entry_valid[i] & at_or_younger(entry_age[i], squash_age);
             flush_remove[i] = flush_valid & entry_bypass[i] & at_or_younger(entry_age[i], flush_age);
         end
     end
@@ -213,19 +235,11 @@ module mdu_load_queue #(
     assign remove       = commit_now | kill | flush_remove | leave0 | leave1;
     assign entry_remove = remove;
 
-    always_comb begin
-        for (int i = 0; i < ENTRIES; i++) begin
-            kill_next[i] = cmt_squash & entry_valid[i] & ~remove[i] & at_or_younger(entry_age[i], cmt_squash_age);
-        end
-    end
-
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             entry_valid <= '0;
-            kill        <= '0;
         end else begin
-            entry_valid <= (write0 & {ENTRIES{~ld0_dropped}}) | (write1 & {ENTRIES{~ld1_dropped}}) | (entry_valid & ~remove);
-            kill        <= kill_next;
+            entry_valid <= (first_free_onehot & {ENTRIES{keep0}}) | (last_free_onehot & {ENTRIES{keep1}}) | (entry_valid & ~remove);
         end
     end
 
@@ -235,11 +249,10 @@ module mdu_load_queue #(
 
     // Only loads written before this cycle are compared. A load at ld*_ in
     // the same cycle has seen the store in its own check. Loads that leave
-    // at the end of this cycle, or that the squash of cycle 2 removes, are
-    // dropped from the match before it is registered, so the match is the
-    // candidate vector of cycle 2. An entry freed here and written again
-    // therefore never carries a match of its old load.
-    logic [ENTRIES-1:0][7:0] distance;
+    // at the end of this cycle are dropped from the match before it is
+    // registered, so an entry freed here and written again never carries a
+    // match of its old load. The squash of cycle 2 is applied in cycle 2.
+    logic [ENTRIES-1:0][6:0] distance;
     logic [ENTRIES-1:0]      younger_match;
     logic [ENTRIES-1:0]      store_match;
     logic [ENTRIES-1:0][6:0] store_distance;
@@ -247,16 +260,16 @@ module mdu_load_queue #(
 
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            distance[i]      = entry_age[i] - st_age;
-            younger_match[i] = st_valid & entry_valid[i] & entry_bypass[i] & ~distance[i][7] & (entry_addr[i] == st_addr) & (|(entry_mask[i] & st_mask));
+            distance[i]      = entry_age[i][6:0] - st_age[6:0];
+            younger_match[i] = st_valid & entry_valid[i] & entry_bypass[i] & at_or_younger(entry_age[i], st_age) & (entry_addr[i] == st_addr) & (|(entry_mask[i] & st_mask));
         end
     end
 
     always_ff @(posedge clk) begin
         store_age   <= st_age;
-        store_match <= younger_match & ~remove & ~kill_next;
+        store_match <= younger_match & ~remove;
         for (int i = 0; i < ENTRIES; i++) begin
-            store_distance[i] <= distance[i][6:0];
+            store_distance[i] <= distance[i];
         end
     end
 
@@ -287,12 +300,17 @@ module mdu_load_queue #(
         .lower_digit (lower_digit)
     );
 
-    assign violation_found = |store_match;
+    // The squash of this cycle removes every candidate at or younger than
+    // its age, so it either keeps the oldest candidate or removes them all.
+    // The select therefore runs on the match as registered, and only the
+    // found bit sees the squash. The flush register zeroes the age when
+    // nothing is found.
+    assign violation_found = |(store_match & ~kill);
 
     // The age is the store's age plus the smallest distance. The sums for
     // every digit value are formed from the store's age while the select
     // runs, and the one-hot digits pick among them, so no entry is read and
-    // no carry ripples after the select. With no candidate the age is zero.
+    // no carry ripples after the select. With no match the age is zero.
     always_comb begin
         for (int value = 0; value < 16; value++) begin
             lower_sum[value] = {1'b0, store_age[3:0]} + 5'(value);

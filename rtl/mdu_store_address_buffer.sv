@@ -27,6 +27,11 @@ module mdu_store_address_buffer #(
     output logic [ENTRIES-1:0]      load0_match,
     output logic [ENTRIES-1:0]      load1_match,
 
+    // Store at st_ in the load's cycle 1
+    output logic                    load0_newest,
+    output logic                    load1_newest,
+    output logic                    newest_with_data,
+
     // Entry state for the forward select, cycle 2
     output logic [ENTRIES-1:0][7:0] entry_mask,
     output logic [ENTRIES-1:0]      entry_data_present,
@@ -59,18 +64,31 @@ module mdu_store_address_buffer #(
     // Helpers
     // ------------------------------------------------------------------------
 
+    // Age compares behind the ports are built as a balanced tree, so their
+    // depth does not depend on the mapping of a subtractor. The sign of
+    // reference - age is the MSB difference XOR the borrow out of bit 6.
+    function automatic logic below7(input logic [6:0] x, input logic [6:0] y);
+        logic [7:0] less;
+        logic [7:0] equal;
+        less  = {1'b0, ~x & y};
+        equal = {1'b1, ~(x ^ y)};
+        for (int span = 1; span < 8; span = span * 2) begin
+            for (int i = 0; i < 8; i += 2 * span) begin
+                less[i]  = less[i + span] | (equal[i + span] & less[i]);
+                equal[i] = equal[i + span] & equal[i];
+            end
+        end
+        return less[0];
+    endfunction
+
     // Ages in flight lie within 127 of each other, so the sign of the
     // difference orders them.
     function automatic logic at_or_older(input logic [7:0] age, input logic [7:0] reference);
-        logic [7:0] difference;
-        difference = reference - age;
-        return difference < 8'h80;
+        return ~(age[7] ^ reference[7] ^ below7(reference[6:0], age[6:0]));
     endfunction
 
     function automatic logic at_or_younger(input logic [7:0] age, input logic [7:0] reference);
-        logic [7:0] difference;
-        difference = age - reference;
-        return difference < 8'h80;
+        return at_or_older(reference, age);
     endfunction
 
     function automatic index_t next_index(input index_t index);
@@ -199,21 +217,23 @@ module mdu_store_address_buffer #(
     // Load searches
     // ------------------------------------------------------------------------
 
-    logic load0_store_match;
-    logic load1_store_match;
-
-    // The store at st_ lands on the tail entry at the end of this cycle.
-    // Stores that a squash removes in the load's cycle 1 or 2 are left out
-    // here, so the match needs no mask in cycle 2.
-    assign load0_store_match = st_valid & (st_addr == ld0_addr) & at_or_older(st_age, ld0_age);
-    assign load1_store_match = st_valid & (st_addr == ld1_addr) & at_or_older(st_age, ld1_age);
-
+    // The match takes no squash term. The core sends no load at or younger
+    // than a squash age in the squash cycle and the next, so a store that a
+    // squash removes in the load's cycle 1 or 2 is never older than the load.
     always_comb begin
         for (int i = 0; i < ENTRIES; i++) begin
-            load0_match[i] = (entry_valid[i] & ~kill[i] & ~kill_next[i] & (entry_addr[i] == ld0_addr) & (entry_committed[i] | at_or_older(entry_age[i], ld0_age))) | (tail_onehot[i] & load0_store_match);
-            load1_match[i] = (entry_valid[i] & ~kill[i] & ~kill_next[i] & (entry_addr[i] == ld1_addr) & (entry_committed[i] | at_or_older(entry_age[i], ld1_age))) | (tail_onehot[i] & load1_store_match);
+            load0_match[i] = entry_valid[i] & (entry_addr[i] == ld0_addr) & (entry_committed[i] | at_or_older(entry_age[i], ld0_age));
+            load1_match[i] = entry_valid[i] & (entry_addr[i] == ld1_addr) & (entry_committed[i] | at_or_older(entry_age[i], ld1_age));
         end
     end
+
+    // The store at st_ lands on the tail entry at the end of this cycle. It
+    // is younger than every entry, so the load check orders it against the
+    // load from registers in cycle 2, and only its address is compared here.
+    // No squash removes it before the end of the load's cycle 2.
+    assign load0_newest     = st_valid & (st_addr == ld0_addr);
+    assign load1_newest     = st_valid & (st_addr == ld1_addr);
+    assign newest_with_data = st_valid & store_with_data;
 
     // ------------------------------------------------------------------------
     // Drain head

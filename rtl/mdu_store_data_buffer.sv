@@ -10,8 +10,10 @@ module mdu_store_data_buffer #(
     input  logic                    scan_en,
 
     // Write from sd_
+    input  logic                    sd_valid,
     input  logic [ENTRIES-1:0]      data_write,
     input  logic [63:0]             sd_data,
+    output logic [63:0]             latest_data,
 
     // Forward reads, one-hot per byte lane
     input  logic [7:0][ENTRIES-1:0] load0_select,
@@ -47,6 +49,27 @@ module mdu_store_data_buffer #(
         end
 
         assign entry_data[i] = data;
+    end
+
+    // ------------------------------------------------------------------------
+    // Latest data for the newest store
+    // ------------------------------------------------------------------------
+
+    // The load checks take the data of the store at st_ in their cycle 1
+    // from this copy rather than from its entry, so that its bytes do not
+    // pass through the entry select.
+    logic latest_clk;
+
+    mdu_clock_gate u_latest_gate (
+        .clk         (clk),
+        .rst_n       (rst_n),
+        .enable      (sd_valid),
+        .test_enable (scan_en),
+        .gated_clk   (latest_clk)
+    );
+
+    always_ff @(posedge latest_clk) begin
+        latest_data <= sd_data;
     end
 
     // ------------------------------------------------------------------------
