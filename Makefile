@@ -5,7 +5,7 @@
 SHELL      := /bin/bash
 BUILD_DIR  := build/mdu
 THREADS    := 8
-ENTRIES    := 32
+ENTRIES    := 30
 FLOW_HOME  ?= /opt/orfs/flow
 
 export BUILD_DIR THREADS ENTRIES FLOW_HOME

@@ -247,8 +247,9 @@ A load sees every store that reached ``st_`` before or in its cycle 1 and has
 not yet left the store address buffer by the end of the load's cycle 1. A store
 leaves the buffer at the end of the cycle in which its drain transfer takes
 place, and the L1D write buffer must show the store to cache reads from the next
-cycle. A store removed by a squash that takes effect in the load's cycle 1 or 2
-(section 7.2) supplies no byte.
+cycle. Because of the squash rule of section 11, a store that a squash removes is
+never older than a load that reaches ``ld*_`` in the two cycles after the
+squash, so it supplies no byte to such a load.
 
 5 Store address and store data
 ==============================
@@ -383,8 +384,8 @@ slot *i* gets ``pred_wait[i]`` with ``pred_store_age{i}`` when:
 When both slots need one bank at different words, slot 1 loses its lookup and
 the event counter 6 counts it. A dispatched store with a valid store-set entry
 writes ``{1, disp_age}`` to its set's last-store table entry at the end of its
-cycle 2. An entry is cleared when its store reaches ``st_``, and when a squash
-removes its store. ``pred_wait`` may name a store that reached ``st_`` in cycle 2
+cycle 2. An entry is cleared at the end of the cycle after its store reaches
+``st_``, and when a squash removes its store. ``pred_wait`` may name a store that reached ``st_`` in cycle 2
 or 3 of the lookup, so the core checks the named store's state by age.
 ``pred_store_age0`` and ``pred_store_age1`` are zero when the matching
 ``pred_wait`` bit is low.

@@ -26,8 +26,11 @@ The block is one flat level with the top module ``mdu``. The load check, the
 store check and the drain all pass through the store address buffer, the store
 data buffer and the load queue, and any partition would cut them at a port
 budget. The one design parameter is ``ENTRIES``, the entry count of those three
-buffers, planned at 32 and accepted from 24 to 40. Every figure below is given
-for 32.
+buffers, planned at 32 and accepted from 24 to 40. The estimates below are
+given for 32. The block is built with 30 entries, the count that comes nearest
+50,000 placed cells: at 32 the clock tree, setup repair and hold repair took
+45,220 placed cells to 54,095 (runs 003 and 005 of the run records), and each
+entry costs about 1,150 synthesized cells.
 
 2 Units
 =======
@@ -138,15 +141,19 @@ Each load port has its own copy of the load check. Its cycles are listed below.
      - Work
      - Budget
    * - 1
-     - ``ld*_addr[39:3]`` is broadcast to every store address buffer entry and
-       to the store at ``st_``. Address compare, mask overlap and age mask
-       (older, or committed) give one byte-match vector per entry. The load
-       is written to the load queue at the end of the cycle.
+     - ``ld*_addr[39:3]`` is broadcast to every store address buffer entry.
+       Address compare, mask overlap and age mask (older, or committed) give
+       one byte-match vector per entry. Only the address of the store at
+       ``st_`` is compared. The load is written to the load queue at the end
+       of the cycle.
      - 610 ps from the port, LVT
    * - 2
      - Per-byte youngest-older select, 32:1 byte merge from the store data
-       buffer, ``hit`` and ``partial``. The result is registered at the south
-       edge.
+       buffer, ``hit`` and ``partial``. The store that was at ``st_`` in
+       cycle 1 is the youngest store in program order, so when it is older
+       than the load its age order and bytes are applied from registers as a
+       per-byte override at the end of the merge. The result is registered
+       at the south edge.
      - 1,040 ps of logic
    * - 3
      - Result register to ``fwd*_``. ``fwd*_valid`` is gated by an 8-bit age
@@ -179,10 +186,12 @@ below.
        written to the store address buffer at the end of the cycle.
      - 610 ps from the port, LVT
    * - 2
-     - Oldest-younger select over the violation bits, less the loads that a
-       flush or a registered squash removes. The result is carried from the
-       south edge to the flush register near the north edge, and to its copy
-       at the south edge.
+     - Oldest-younger select over the registered violation bits. A
+       registered squash that removes the selected load removes every younger
+       one too, so it only cancels the found bit. The result is carried from
+       the south edge to the flush register near the north edge, and to its
+       copy at the south edge. In cycle 3 a flush whose load lies in the range
+       of the previous flush is dropped.
      - 1,040 ps of logic
    * - 3
      - Flush register to ``flush_``. The load queue drops the flushed range
@@ -214,9 +223,10 @@ listed below.
      - 520 ps from the port to the SRAM pins
    * - 2
      - SRAM read, entry select by ``pc[3:2]``, last-store table read by set
-       number, same-group bypass from slot 0, clear against the store at
-       ``st_``. A dispatched store writes its last-store entry at the end of
-       the cycle.
+       number, same-group bypass from slot 0, clear against the store that
+       was at ``st_`` in the previous cycle, from a register at the south
+       edge. A dispatched store writes its last-store entry at the end of the
+       cycle.
      - 900 ps of logic after the SRAM output
    * - 3
      - Prediction register to ``pred_``.
@@ -226,7 +236,10 @@ listed below.
 ----------------------------
 
 The ``cmt_`` inputs are registered on entry, so a commit or squash takes
-effect at the end of the cycle after it is at the port. The drain head reads
+effect at the end of the cycle after it is at the port. The store address
+buffer forms its squash kill vector from the ports in the port cycle. The load
+queue forms its own from the registered squash in the next cycle, because the
+commit pins are on the east edge and the load queue lies in the south-west. The drain head reads
 the oldest committed entry of the store address buffer and the store data
 buffer into the ``drn_`` output registers. A skid register holds the next
 store, so ``drn_ready`` only selects between two registers and never reaches

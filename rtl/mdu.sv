@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mdu #(
-    parameter int ENTRIES = 32
+    parameter int ENTRIES = 30
 ) (
     // Clocks and resets
     input  logic         clk,

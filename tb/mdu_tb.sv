@@ -1077,10 +1077,10 @@ module mdu_tb;
         logic [39:3] line_a;
         logic [39:3] line_b;
         logic [39:3] line_c;
-        logic [39:3] lines [32];
+        logic [39:3] lines [ENTRIES];
         int          credits;
         int          flushes;
-        int          store_cycle [32];
+        int          store_cycle [ENTRIES];
 
         drn_ready_level = 1'b1;
         line_a = 37'h1F_0000_0100;
@@ -1152,12 +1152,12 @@ module mdu_tb;
                                  model.lq_count(), credits));
         end
 
-        // new path: 32 stores and 32 bypass loads, one line each
-        for (int i = 0; i < 32; i++) begin
+        // new path: a store and a bypass load for every entry, one line each
+        for (int i = 0; i < ENTRIES; i++) begin
             lines[i] = 37'h0A_0000_0000 + 37'(i * 16);
         end
-        dispatch_stores(8'd20, 32, 12'h171);
-        for (int i = 0; i < 32; i += 2) begin
+        dispatch_stores(8'd20, ENTRIES, 12'h171);
+        for (int i = 0; i < ENTRIES; i += 2) begin
             put_load(0, lines[i], 8'hFF, 8'(52 + i), 12'h271, 1'b1);
             put_load(1, lines[i + 1], 8'hFF, 8'(53 + i), 12'h275, 1'b1);
             credits += 2;
@@ -1168,11 +1168,11 @@ module mdu_tb;
             bench_fail($sformatf("R3: load queue holds %0d loads, %0d credits in use", model.lq_count(), credits));
         end
 
-        // each store flushes the youngest remaining load, so all 32 must be present
+        // each store flushes the youngest remaining load, so every load must be present
         flushes = int'(model.events[3]);
-        for (int k = 0; k < 32; k++) begin
+        for (int k = 0; k < ENTRIES; k++) begin
             wait_store_ready();
-            put_store(lines[31 - k], 8'h10, 8'(20 + k), 12'h171);
+            put_store(lines[ENTRIES - 1 - k], 8'h10, 8'(20 + k), 12'h171);
             put_data(8'(20 + k), 64'(k));
             if ((k >= 3) && (now() + 1 >= store_cycle[k - 3] + 3)) begin
                 put_commit(8'(20 + k - 3));
@@ -1183,9 +1183,9 @@ module mdu_tb;
         tick(4);
         flushes = int'(model.events[3]) - flushes;
         credits -= flushes;
-        if ((flushes != 32) || (credits != 0) || (model.lq_count() != 0)) begin
-            bench_fail($sformatf("R3: %0d flushes of 32 loads, %0d credits in use, %0d loads in the model",
-                                 flushes, credits, model.lq_count()));
+        if ((flushes != ENTRIES) || (credits != 0) || (model.lq_count() != 0)) begin
+            bench_fail($sformatf("R3: %0d flushes of %0d loads, %0d credits in use, %0d loads in the model",
+                                 flushes, ENTRIES, credits, model.lq_count()));
         end
         put_commit(8'd51);
         tick();
@@ -1196,7 +1196,7 @@ module mdu_tb;
         end
 
         // squashes in two successive cycles over the same stores, then a full buffer
-        dispatch_stores(8'd60, 33, 12'h191);
+        dispatch_stores(8'd60, ENTRIES + 1, 12'h191);
         for (int i = 0; i < 6; i++) begin
             put_store(line_a + 37'(i), 8'hFF, 8'(60 + i), 12'h191);
             put_data(8'(60 + i), 64'(i));
@@ -1209,17 +1209,17 @@ module mdu_tb;
         put_squash(8'd62);
         tick(4);
         drn_ready_level = 1'b0;
-        for (int i = 0; i < 31; i++) begin
+        for (int i = 0; i < ENTRIES - 1; i++) begin
             wait_store_ready();
             put_store(line_b + 37'(i), 8'hFF, 8'(62 + i), 12'h191);
             put_data(8'(62 + i), 64'(i));
             tick();
         end
         tick(3);
-        if (model.sab_count() != 31) begin
-            bench_fail($sformatf("double squash: %0d stores buffered, expected 31", model.sab_count()));
+        if (model.sab_count() != ENTRIES - 1) begin
+            bench_fail($sformatf("double squash: %0d stores buffered, expected %0d", model.sab_count(), ENTRIES - 1));
         end
-        put_commit(8'd92);
+        put_commit(8'(60 + ENTRIES));
         drn_ready_level = 1'b1;
         tick(45);
 
@@ -1260,19 +1260,19 @@ module mdu_tb;
         tick();
         put_squash(8'd104);
         tick();
-        dispatch_stores(8'd101, 30, 12'h1A5);
-        for (int i = 0; i < 30; i++) begin
+        dispatch_stores(8'd101, ENTRIES - 2, 12'h1A5);
+        for (int i = 0; i < ENTRIES - 2; i++) begin
             wait_store_ready();
             put_store(line + 37'(16 + i), 8'hFF, 8'(101 + i), 12'h1A5);
             put_data(8'(101 + i), 64'(i));
             tick();
         end
         tick(3);
-        if ((model.sab_count() != 31) || !seen.drn_valid || (seen.drn_data !== 64'd100)) begin
-            bench_fail($sformatf("younger second squash: %0d stores buffered, drn_valid %0b data %0h, expected 31 and store 100",
-                                 model.sab_count(), seen.drn_valid, seen.drn_data));
+        if ((model.sab_count() != ENTRIES - 1) || !seen.drn_valid || (seen.drn_data !== 64'd100)) begin
+            bench_fail($sformatf("younger second squash: %0d stores buffered, drn_valid %0b data %0h, expected %0d and store 100",
+                                 model.sab_count(), seen.drn_valid, seen.drn_data, ENTRIES - 1));
         end
-        put_commit(8'd130);
+        put_commit(8'(100 + ENTRIES - 2));
         drn_ready_level = 1'b1;
         tick(40);
         if (model.sab_count() != 0) begin
@@ -1290,7 +1290,7 @@ module mdu_tb;
         line = 37'h1F_0000_0800;
         base = fresh_age();
         ages = '{base + 8'd2, base + 8'd3};
-        for (int k = 5; k <= 33; k++) begin
+        for (int k = 5; k <= ENTRIES + 1; k++) begin
             ages.push_back(base + 8'(k));
         end
         put_dispatch(0, 1'b1, 12'h1C1, base);

@@ -4,7 +4,7 @@
 
 package mdu_tb_pkg;
 
-    localparam int ENTRIES = 32;
+    localparam int ENTRIES = 30;
 
     // ------------------------------------------------------------------------
     // Port records
