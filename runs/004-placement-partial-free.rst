@@ -39,8 +39,6 @@ Every item of the floorplan check passed (``scripts/check_floorplan.tcl``)::
     PASS  unit_placement  u_load_queue 0.31,0.42; u_store_address_buffer 0.44,0.18; u_store_data_buffer 0.84,0.28; drain_registers 0.98,0.47; flush_registers 0.85,0.91
     PASS  scan_chains     8 of 8 chains traced through 8065 flops
 
-The layout picture is ``004-placement.png``.
-
 3 Diagnosis
 ===========
 

@@ -18,6 +18,7 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 002   first placement           placement   -1,532     -520.6     -6.8      --         --     45,055          7,327
 003   after RTL timing fix      placement   -127.7     -7.1       -6.8      --         --     45,220          7,383
 004   partial-result change     placement   -41.3      -0.41      -5.8      --         --     45,418          7,414
+005   ENTRIES 30, port paths    placement   -2.5       -0.0025    -6.8      --         --     43,583          7,053
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use

@@ -9,7 +9,7 @@ on ASAP7 with RVT and LVT cells only, at an 800 MHz core clock, with about
 50,000 placed cells and 8 SRAM macros, and is hardened once and placed eight
 times in the SoC.
 
-![Placed layout, run 004](runs/004-placement.png)
+![Placed layout, run 005](runs/005-placement.png)
 
 **The design is not signed off.** It has reached placement; the clock tree,
 routing, GDS and a full `signoff run` are open.
@@ -18,14 +18,14 @@ routing, GDS and a full `signoff run` are open.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement | WNS no worse than -62 ps | -41.3 ps | 004 |
+| Core clock, setup at SS after placement | WNS no worse than -62 ps | -2.5 ps | 005 |
 | Core clock, setup at SS after routing | 0 ps | not run | |
 | Hold at FF | 0 ps | not run | |
-| Placed cells | about 50,000 | 45,418 before the clock tree | 004 |
-| Outline | 1.6:1, wide side horizontal | 192.240 x 120.150 um, 1.6000 | 004 |
-| Utilization at floorplan | 46% | 46.09% | 004 |
-| SRAM macros | 8 | 8 (2,849 um2) | 004 |
-| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis and placement | 004 |
+| Placed cells | about 50,000 | 43,583 before the clock tree (ENTRIES = 30) | 005 |
+| Outline | 1.6:1, wide side horizontal | 189.648 x 118.530 um, 1.6000 | 005 |
+| Utilization at floorplan | 46% | 45.91% (46.30% with taps) | 005 |
+| SRAM macros | 8 | 8 (2,849 um2) | 005 |
+| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis and placement | 005 |
 | Load results per cycle | 2.0 | 2.000000 | bench workload |
 | Drains per cycle | 1.0 | 1.000000 | bench workload |
 | Static IR drop | 3% per rail (1.5% for the block) | not run | |
