@@ -252,7 +252,7 @@ test-floorplan: $(BUILD_DIR)/3_place.odb
 	@for case in $(FLOORPLAN_FAULTS); do fault=$${case%%:*}; item=$${case##*:}; \
 	  FAULT=$$fault OUTPUT=$(BUILD_DIR)/fault_$$fault.odb openroad -exit -no_init tests/cases/floorplan_faults.tcl \
 	      > $(LOGS)/fault_$$fault.log 2>&1 || { echo "check-floorplan: fault $$fault not planted"; exit 1; }; \
-	  CHECK_PLACED=$(BUILD_DIR)/fault_$$fault.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	  CHECK_PENDING=none CHECK_PLACED=$(BUILD_DIR)/fault_$$fault.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 	      > $(LOGS)/check_$$fault.log 2>&1; s=$$?; \
 	  if [ $$s -ne 1 ] || ! grep -q "^FAIL  $$item " $(LOGS)/check_$$fault.log; then \
 	      echo "check-floorplan: $$fault not caught"; exit 1; fi; \

@@ -15,10 +15,33 @@ set placed_db    [input_path CHECK_PLACED    $::build_dir/3_place.odb]
 set floorplan_db [input_path CHECK_FLOORPLAN $::build_dir/2_floorplan.odb]
 set chain_file   [input_path CHECK_CHAINS    $::build_dir/reports/scan_chains.txt]
 
+# Pending rows
+# A miss listed as floorplan.ITEM in the pending list is printed as open and
+# does not fail the check. A listed item that passes fails, so that the row
+# is removed. CHECK_PENDING=none judges every item, as the fault cases need.
+set pending_file [input_path CHECK_PENDING signoff/pending]
+set pending [dict create]
+if {$pending_file ne "none" && [file exists $pending_file]} {
+    set stream [open $pending_file r]
+    foreach line [split [read $stream] "\n"] {
+        if {[regexp {^\s*floorplan\.(\S+)\s+(.*)$} $line -> item reason]} {
+            dict set pending $item $reason
+        }
+    }
+    close $stream
+}
+
 set failures 0
+set open_items 0
 proc result {item passed detail} {
-    if {$passed} {
+    if {$passed && [dict exists $::pending $item]} {
+        puts [format "FAIL  %-22s %s (listed as pending, but it passes: remove the row)" $item $detail]
+        incr ::failures
+    } elseif {$passed} {
         puts [format "PASS  %-22s %s" $item $detail]
+    } elseif {[dict exists $::pending $item]} {
+        puts [format "OPEN  %-22s %s (pending: %s)" $item $detail [dict get $::pending $item]]
+        incr ::open_items
     } else {
         puts [format "FAIL  %-22s %s" $item $detail]
         incr ::failures
@@ -626,8 +649,15 @@ result routing_layers [expr {![llength $layer_misses]}] \
 # Verdict
 # ----------------------------------------------------------------------------
 
+if {$open_items} {
+    puts "check_floorplan: $open_items items open on the pending list"
+}
 if {$failures} {
     puts "check_floorplan: $failures items failed"
     exit 1
 }
-puts "check_floorplan: every item passed"
+if {$open_items} {
+    puts "check_floorplan: no item failed"
+} else {
+    puts "check_floorplan: every item passed"
+}
