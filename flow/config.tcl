@@ -116,8 +116,27 @@ set ::place_setup_margin_ps  20
 # Clock tree
 # ----------------------------------------------------------------------------
 
+# Repair and reports load both corners, named as sign-off names them
+set ::corner_slow            SS
+set ::corner_fast            FF
+
 # The kit's clock wire estimate is about 51 ohm/um, while M5 has 19
 set ::clock_wire_layer       M5
+
+# SRAM clock pins leave the tree builder, which would give them a macro
+# tree of their own, and join the register tree after it
+set ::sram_clock_pin         clk
+
+# Setup margin covers the step from placement estimates to routed
+# parasitics. Hold margin covers about 6 ps of flat timing at the top
+# against the block alone and the step from estimates to extraction.
+set ::cts_setup_margin_ps    10
+set ::cts_hold_margin_ps     15
+
+# Setup repair takes the worst tenth of the failing endpoints. On all of
+# them it ran for 25 minutes on paths that logic depth holds, and won 4%
+# of the negative slack.
+set ::cts_repair_tns_pct     [setting_from_env CTS_REPAIR_TNS_PCT 10]
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -128,3 +147,20 @@ set ::max_route_layer        M7
 set ::min_clock_layer        M4
 set ::max_clock_layer        M7
 set ::top_supply_layer       M9
+
+# Global-route capacity kept back on every signal layer, as in the platform
+set ::route_layer_adjustment 0.25
+
+# Detailed routing starts only on a global route without overflow and with
+# setup slack at the slow corner no worse than this
+set ::route_wns_limit_ps     [setting_from_env ROUTE_WNS_LIMIT_PS -100]
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+# The SRAMs have no layout in the kit and stay empty cells in the GDS
+set ::gds_allow_empty        {^fakeram7_}
+
+# Supply of the slow corner, for the flow's own drop report
+set ::supply_voltage         0.63
