@@ -1239,6 +1239,137 @@ module mdu_tb;
         // ignored flush after a squash, with new-path loads in its range
         ignored_flush(1);
         ignored_flush(0);
+
+        // bypass loads at both ports in the flush cycle, on each side of flush_age
+        flush_cycle_loads(2, -1, 1);
+        flush_cycle_loads(2, 1, -1);
+        flush_cycle_loads(1, 126, 1);
+        flush_cycle_loads(1, 1, 126);
+        flush_cycle_loads(1, -127, -126);
+        flush_cycle_loads(1, -126, -127);
+        flush_cycle_loads(1, -64, 63);
+        flush_cycle_loads(1, 63, -64);
+        for (int round = 0; round < 16; round++) begin
+            int older;
+            int younger;
+            older   = -(2 + int'($urandom() % 125));
+            younger = 1 + int'($urandom() % (127 + older));
+            if ($urandom() % 2) begin
+                flush_cycle_loads(1, older, younger);
+            end else begin
+                flush_cycle_loads(1, younger, older);
+            end
+        end
+
+        // every load queue entry hands its load PC to training, in both polarities
+        core_reset();
+        sweep_wait();
+        flushed_pcs(1'b0);
+        flushed_pcs(1'b1);
+    endtask
+
+    // Commit up to the given age in steps of at most 100, so that cmt_age
+    // never appears to move back
+    task automatic commit_through(logic [7:0] target);
+        logic [7:0] committed;
+        committed = fresh_age() - 8'd1;
+        while (committed != target) begin
+            committed = ((target - committed) > 8'd100) ? committed + 8'd100 : target;
+            put_commit(committed);
+            tick();
+        end
+    endtask
+
+    // Store s flushes bypass load f = s + gap. In the flush cycle, bypass
+    // loads at f + distance sit at ld0_ and ld1_: a younger one is dropped
+    // and an older one gives its result. The oldest operation follows the
+    // last commit, and all of them stay within 127 ages.
+    task automatic flush_cycle_loads(int gap, int distance0, int distance1);
+        logic [39:3] line;
+        logic [7:0]  store_age;
+        logic [7:0]  flushed;
+        int          distances [2];
+        int          oldest;
+        int          youngest;
+
+        line      = 37'h1F_0000_0A00;
+        distances = '{distance0, distance1};
+        oldest    = -gap;
+        youngest  = 0;
+        foreach (distances[p]) begin
+            if ((distances[p] == 0) || (distances[p] == -gap)) begin
+                bench_fail($sformatf("flush cycle case: distance %0d shares an age", distances[p]));
+                return;
+            end
+            oldest   = (distances[p] < oldest) ? distances[p] : oldest;
+            youngest = (distances[p] > youngest) ? distances[p] : youngest;
+        end
+        if ((distance0 == distance1) || (youngest - oldest > 127)) begin
+            bench_fail($sformatf("flush cycle case %0d, %0d: ages out of the window", distance0, distance1));
+            return;
+        end
+        flushed   = fresh_age() + 8'(-oldest);
+        store_age = flushed - 8'(gap);
+
+        dispatch_stores(store_age, 1, 12'h1D1);
+        put_load(0, line, 8'hFF, flushed, 12'h2D1, 1'b1);
+        tick();
+        put_store(line, 8'h01, store_age, 12'h1D1);
+        put_data(store_age, 64'h0D0D);
+        tick(2);
+        for (int p = 0; p < 2; p++) begin
+            put_load(p, line + 37'(1 + p), 8'hFF, flushed + 8'(distances[p]), 12'h2D2 + 12'(p), 1'b1);
+        end
+        tick();
+        expect_flush(1, flushed, $sformatf("flush cycle case %0d, %0d", distance0, distance1));
+        tick(2);
+        for (int p = 0; p < 2; p++) begin
+            expect_result(p, distances[p] < 0, 1'b0, 1'b0, 64'h0,
+                          $sformatf("bypass load at %0d from flush age %0d in the flush cycle",
+                                    distances[p], flushed));
+        end
+        commit_through(flushed + 8'(youngest));
+        tick(4);
+    endtask
+
+    function automatic logic [11:0] queue_load_pc(int k, bit invert);
+        return {3'b101, 1'b0, 8'(17 * k + 3)} ^ {12{invert}};
+    endfunction
+
+    // The queue is filled with bypass loads of distinct PCs, and each store
+    // then flushes the youngest load left. The stores are spaced so that the
+    // training queue never fills, and every load PC must reach its word.
+    task automatic flushed_pcs(bit invert);
+        logic [39:3] line;
+        logic [7:0]  base;
+        logic [11:0] store_pc;
+        int          load;
+
+        line     = 37'h1D_0000_0000;
+        base     = fresh_age();
+        store_pc = invert ? 12'h1E6 : 12'h1E2;
+        dispatch_stores(base, ENTRIES, store_pc);
+        for (int i = 0; i < ENTRIES; i += 2) begin
+            put_load(0, line + 37'(i), 8'hFF, base + 8'(ENTRIES + i), queue_load_pc(i, invert), 1'b1);
+            put_load(1, line + 37'(i + 1), 8'hFF, base + 8'(ENTRIES + i + 1), queue_load_pc(i + 1, invert), 1'b1);
+            tick();
+        end
+
+        for (int k = 0; k < ENTRIES; k++) begin
+            load = ENTRIES - 1 - k;
+            wait_store_ready();
+            put_store(line + 37'(load), 8'h01, base + 8'(k), store_pc);
+            put_data(base + 8'(k), 64'(k));
+            tick(3);
+            expect_flush(1, base + 8'(ENTRIES + load), $sformatf("flush of queued load %0d", load));
+            put_commit(base + 8'(k));
+            tick(8);
+        end
+        tick(16);
+
+        for (int k = 0; k < ENTRIES; k++) begin
+            expect_pair_word(queue_load_pc(k, invert), pair_word(store_pc, queue_load_pc(k, invert), 2'd0));
+        end
     endtask
 
     // The squash of cycle c removes stores 101 to 105, the squash of c + 1
