@@ -19,8 +19,11 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 003   after RTL timing fix      placement   -127.7     -7.1       -6.8      --         --     45,220          7,383
 004   partial-result change     placement   -41.3      -0.41      -5.8      --         --     45,418          7,414
 005   ENTRIES 30, port paths    placement   -2.5       -0.0025    -6.8      --         --     43,583          7,053
+006   clock tree, global route  global rt.  -226.0     -38.4      +4.0      0          --     52,128          --
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use
-placement parasitics and ideal clocks, and their hold column is at SS. Cell
+placement parasitics and ideal clocks, and their hold column is at SS. Global
+route figures use global-route parasitics and the built clock tree, with hold
+at FF. Cell
 counts leave out taps and macros, and the area is that of the standard cells.
