@@ -163,6 +163,52 @@ The names of the directed cases follow the row numbers.
      - The load queue sits at the south edge, and cycle 2 carries the select
        result to the flush register in the north.
      - The CI floorplan check holds the unit regions to the specification.
+       In run 005 the load queue sits in the middle band, which stands open
+       on the pending list.
+   * - R14
+     - The protocol model: a squash at ``cmt_`` and a new-path bypass load
+       with the reused age in the same cycle. A store check already in its
+       cycle 2 flushes that age, the core ignores the flush because of the
+       squash, and the MDU removes the new load, whose result never comes.
+       The same window lets new-path store data reach an old-path store.
+     - high
+     - The core sends nothing at or younger than the squash age at ``ld*_``,
+       ``st_`` or ``sd_`` in the squash cycle and the next, so the new path
+       starts after the squash has taken effect.
+     - Protocol model case CE1 and CE2; the ignored-flush cases of the
+       testbench's flush run, and the reference model's assertion of the
+       rule.
+   * - R15
+     - The protocol model: a load returns ``partial`` and keeps its load
+       queue entry while the core replays it. A later store matches the stale
+       entry and flushes a load that did not run ahead, and replays use up
+       credits.
+     - medium
+     - A load whose result is ``partial`` leaves the load queue at the end of
+       its cycle 3, and its credit returns in the next cycle.
+     - Protocol model case CE5; the credit cases after a partial result in
+       the testbench's flush run.
+   * - R16
+     - The protocol model: younger bypass loads take every load queue credit
+       while the oldest load waits for one, and nothing commits again.
+     - medium
+     - The core gives the last free credit only to its oldest load without a
+       result.
+     - Protocol model case CE4; the core model of the testbench keeps the
+       rule.
+   * - R17
+     - The control port: a core answers a request just before the fabric
+       side withdraws it after a core reset, and the late acknowledge
+       completes the next request with stale data. A core reset too short for
+       the fabric side to see leaves it waiting for an acknowledge.
+     - medium
+     - Each request carries a tag that toggles at each launch, and the core
+       side re-arms after its reset and reports a lost configuration, which
+       the fabric side answers by withdrawing and resending.
+     - The R7 cases of the testbench's control run, with core and fabric
+       resets in mid-transfer.
 
-No fault has been shown since the review. Rows R14 onward are added only for
-faults that a run or a review shows, each with its failing case.
+Rows R14 to R17 were found by the project's own protocol model and unit
+checks after the review, and each changed the specification. Later rows are
+added only for faults that a run or a review shows, each with its failing
+case.
