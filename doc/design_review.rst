@@ -48,7 +48,7 @@ The names of the directed cases follow the row numbers.
      - Each store address buffer entry has a committed flag. A committed
        entry is older than every load, is never squashed and drains on the
        flag.
-     - Directed case R1 in the testbench's directed run: commit a store,
+     - Case R1 of the testbench run ``forward``: commit a store,
        hold ``drn_ready`` low while 140 loads commit, then load the same
        bytes. Expect ``hit`` with the store's data and one drain of it.
    * - R2
@@ -57,7 +57,7 @@ The names of the directed cases follow the row numbers.
        the store check also flushes the load, every time the pair meets.
      - high
      - The store check compares only loads already in the load queue.
-     - Directed case R2: the store, its data and an overlapping younger
+     - Case R2 of the run ``forward``: the store, its data and an overlapping younger
        bypass load in one cycle. Expect ``fwd0_hit`` with the store's bytes
        and no flush.
    * - R3
@@ -69,7 +69,7 @@ The names of the directed cases follow the row numbers.
      - The MDU removes the flushed range from the load queue, its pipelines
        and ``ld*_`` up to the flush cycle. The core issues none of the range
        from cycle 4.
-     - Directed case R3: issue loads of the flushed range in cycles 2 and 3,
+     - Case R3 of the run ``flush``: issue loads of the flushed range in cycles 2 and 3,
        then use every credit. An assertion compares the queue occupancy with
        the testbench's credit count.
    * - R4
@@ -81,7 +81,7 @@ The names of the directed cases follow the row numbers.
      - ``cmt_`` is registered. A squash in cycle 1 cancels the flush, a later
        one does not, and the core ignores a flush at or younger than a squash
        that it sent in the same or the previous cycle.
-     - Directed case R4: a squash in each of cycles 1, 2 and 3 of a violating
+     - Case R4 of the run ``flush``: a squash in each of cycles 1, 2 and 3 of a violating
        store check, with assertions on ``flush_valid``.
    * - R5
      - The core commits a store and a younger bypass load in cycle 2 of the
@@ -89,8 +89,8 @@ The names of the directed cases follow the row numbers.
      - medium
      - Interface rule: a store commits no earlier than the cycle after cycle
        3 of its store check.
-     - The testbench's assertion on the rule in every run, and directed case
-       R5 at the earliest legal commit.
+     - The testbench's assertion on the rule in every run, and case
+       R5 of the run ``forward`` at the earliest legal commit.
    * - R6
      - ``pred_wait`` names a store that a squash removed, whose age the new
        path then reuses, or a store that resolved during the lookup.
@@ -98,7 +98,7 @@ The names of the directed cases follow the row numbers.
      - Last-store entries are cleared on a squash, and also against the store
        at ``st_`` during the lookup. ``pred_wait`` may name a store that
        reached ``st_`` in the same or the previous cycle.
-     - Directed case R6: a dispatched store, a squash, then a load in the
+     - Case R6 of the run ``predict``: a dispatched store, a squash, then a load in the
        same set, and loads dispatched one and two cycles before their store
        resolves.
    * - R7
@@ -109,7 +109,7 @@ The names of the directed cases follow the row numbers.
      - The ``hclk`` side sends every register again after either reset. A
        waiting transfer ends with ERROR when the core reset is seen, and no
        new request starts until the acknowledge reads idle.
-     - Reset case R7 in the testbench's reset run: ``rst_n`` alone after one
+     - Case R7 of the run ``control``: ``rst_n`` alone after one
        and after two writes, with a counter read one ``hclk`` cycle before
        the reset, then ``hresetn`` alone. Read back and compare with the
        predictor's behaviour.
@@ -121,7 +121,7 @@ The names of the directed cases follow the row numbers.
      - The clock-gate wrapper opens the gate while its domain's reset is
        asserted.
      - The four-state reset simulation (Icarus) with no traffic during
-       reset, and reset case R8 in the testbench's reset run: ``rst_n``
+       reset, and case R8 of the run ``reset``: ``rst_n``
        alone with the buffers half full.
    * - R9
      - The cycle budgets were the period less the port delay, which
@@ -148,7 +148,7 @@ The names of the directed cases follow the row numbers.
      - low
      - A slot-1 load that loses its lookup waits for slot 0 when slot 0 is a
        store.
-     - A loop in the testbench's sustained workload, counting flushes per
+     - A loop in the run ``predict``, counting flushes per
        iteration after training.
    * - R12
      - The AHB prefix ``h`` also matches ``hclk`` and ``hresetn``.
