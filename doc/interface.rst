@@ -567,7 +567,9 @@ gates take ``scan_en`` on their test enable.
 11 Rules the core keeps
 =======================
 
-The MDU relies on the rules below. The testbench checks each with an assertion.
+The MDU relies on the rules below. The testbench's core model keeps every rule,
+and its reference model checks with an assertion each rule that can be seen at
+the ports. The rule on loads of the flushed range is kept by construction only.
 
 - Store addresses arrive at ``st_`` in program order, and store data at ``sd_``
   in program order and never before its address.
