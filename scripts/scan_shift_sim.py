@@ -164,6 +164,9 @@ def shift_cone(instances, assigns, outputs_of):
         if target.startswith("scan_out"):
             wanted.extend(net_names(source))
 
+    # Repair can leave a buffer that drives a scan_out port directly
+    wanted.extend(net for net in driver if net.startswith("scan_out"))
+
     seen = set()
     while wanted:
         net = wanted.pop()
