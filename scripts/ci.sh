@@ -37,8 +37,8 @@ signoff_step() {
     [ $status -eq 0 ] && grep -Eq '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
-# Function: lock, design, bench and mutants
-step function signoff_step "$out/function.signoff.log" --only lock,design,bench,mutants --out "$out/signoff-function"
+# Function: lock, design, bench, coverage and mutants
+step function signoff_step "$out/function.signoff.log" --only lock,design,bench,coverage,mutants --out "$out/signoff-function"
 
 # Flow through global placement, with its own checks
 step flow make place
