@@ -60,7 +60,7 @@ module mdu_load_queue #(
     typedef logic [INDEX_BITS-1:0] index_t;
 
     // ------------------------------------------------------------------------
-    // Helpers
+    // Age and order functions
     // ------------------------------------------------------------------------
 
     // Balanced 7-bit less-than, and the age order as the MSB difference XOR

@@ -61,7 +61,7 @@ module mdu_store_address_buffer #(
     typedef logic [COUNT_BITS-1:0] count_t;
 
     // ------------------------------------------------------------------------
-    // Helpers
+    // Age and order functions
     // ------------------------------------------------------------------------
 
     // Age compares behind the ports are built as a balanced tree, so their

@@ -225,7 +225,7 @@ module mdu_tb;
     endfunction
 
     // ========================================================================
-    // Staging helpers
+    // Staging tasks
     // ========================================================================
 
     function automatic void put_load(int port, logic [39:3] line, logic [7:0] mask, logic [7:0] age,
