@@ -34,8 +34,8 @@ clk insertion, SS, mean         305.2 ps
 clk insertion, SS, min to max   262.5 to 356.5 ps
 clk insertion, FF, mean         183.8 ps
 hclk insertion, SS, mean        119.6 ps
-Clock buffers                   2,348
-Hold buffers                    635
+Clock buffers                   1,183
+Hold buffers                    6,693
 Placed cells                    52,128
 SLVT instances                  0
 =============================== ============
@@ -84,8 +84,13 @@ Three causes add up on the input paths of the store check:
   setup.
 - ABC still maps the store check's 8-bit age compare as a chain of five MAJ
   cells, because it sees every input at time zero.
-- The per-entry clock gates each get a tree of their own, 2,348 clock buffers
-  in all, which also took the placed cell count from 43,583 to 52,128.
+- Hold repair added 6,693 hold buffers in all (the log's last pass reports
+  only 635), and this, more than the tree, took the placed cell count from
+  43,583 to 52,128.
+- Each clock gate net was split as a plain tree until its branches held fewer
+  than 15 sinks, which gave 9 to 13 buffers a gate. The database holds 1,183
+  clock buffers and 623 dummy loads (the tree builder's log counts 2,348
+  buffers created, because later steps remove some).
 
 4 Next
 ======
@@ -94,5 +99,6 @@ Setup must be met before hold repair runs, so that hold buffers cannot land
 on failing paths, and hold delay on input paths belongs at the register end.
 The age compare behind ``st_age`` needs a structure that ABC keeps, or a
 synthesis step that knows the input arrival. The gated branches need larger
-clusters, which would also bring the cell count back toward 50,000. Detailed
+leaves, and hold delay on the shared input paths needs to move to the
+register end, which would also bring the cell count back toward 50,000. Detailed
 routing was not started, because setup after the tree is far from met.

@@ -20,10 +20,11 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 004   partial-result change     placement   -41.3      -0.41      -5.8      --         --     45,418          7,414
 005   ENTRIES 30, port paths    placement   -2.5       -0.0025    -6.8      --         --     43,583          7,053
 006   clock tree, global route  global rt.  -226.0     -38.4      +4.0      0          --     52,128          --
+007   40-sink leaves (trial)    clock tree  -134.6     -8.56      -20.0     --         --     51,395          --
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use
-placement parasitics and ideal clocks, and their hold column is at SS. Global
-route figures use global-route parasitics and the built clock tree, with hold
-at FF. Cell
+placement parasitics and ideal clocks, and their hold column is at SS. Clock tree and global
+route figures use placement or global-route parasitics and the built clock
+tree, with hold at FF. Cell
 counts leave out taps and macros, and the area is that of the standard cells.

@@ -57,8 +57,9 @@ global routing. Open, each with its figure in `signoff/pending`:
 
 - setup after the clock tree (run 006), whose causes are hold buffers on the
   `st_age` input trunk and a ripple age compare behind that port;
-- 2,348 clock buffers under the per-entry clock gates, which take the placed
-  cell count to 52,128;
+- 6,693 hold buffers and 1,183 clock buffers, which take the placed cell
+  count to 52,128; a trial with larger clock-tree leaves halved the clock
+  buffers (run 007) but is not in the flow yet;
 - the load queue's position, in the middle band rather than against the south
   edge (run 005);
 - detailed routing, GDS, the hand-off views (`make views`), power, static IR
