@@ -52,8 +52,9 @@ stands as a survivor.
 
 Closed: the specification and its review table, the protocol model, the RTL at
 full size, the testbench with its reference model, the constraints of both
-modes, synthesis, floorplan, power grid, scan, placement, the clock tree and
-global routing. Open, each with its figure in `signoff/pending`:
+modes, synthesis, floorplan, power grid, scan and placement. The clock tree
+and global routing have run, but their timing is not met. Open, each with its
+figure in `signoff/pending`:
 
 - setup after the clock tree (run 006), whose causes are hold buffers on the
   `st_age` input trunk and a ripple age compare behind that port;
