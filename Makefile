@@ -37,7 +37,7 @@ slvt_report = SLVT_INPUT=$(1) openroad -exit -no_init scripts/slvt_report.tcl > 
               || { sed -n '/^SLVT report/,$$p' $@; exit 1; }; tail -n 1 $@
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan place cts route finish test test-slvt test-checks check-floorplan test-floorplan ci model \
+.PHONY: all tech synth floorplan place cts grt route eco finish test test-slvt test-checks check-floorplan test-floorplan ci model \
         early early-synth signoff clean FORCE
 
 all: finish
@@ -123,11 +123,21 @@ $(REPORTS)/cts_slvt.txt: $(BUILD_DIR)/4_cts.odb scripts/slvt_report.tcl
 # Routing
 # ----------------------------------------------------------------------------
 
+grt: $(BUILD_DIR)/5_1_grt.odb
+
+$(STAMPS)/grt.inputs.sha: $(REPORTS)/cts_slvt.txt FORCE
+	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) Routing \
+	    -t flow/grt.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/4_cts.odb
+
+$(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.inputs.sha
+	$(call run_logged,$(OPENROAD) flow/grt.tcl,grt)
+	@cat $(REPORTS)/route_grt.txt
+
 route: $(REPORTS)/route_slvt.txt
 
-$(STAMPS)/route.inputs.sha: $(REPORTS)/cts_slvt.txt FORCE
+$(STAMPS)/route.inputs.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
 	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) Routing \
-	    -t flow/route.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/4_cts.odb
+	    -t flow/route.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_1_grt.odb
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.inputs.sha
 	$(call run_logged,$(OPENROAD) flow/route.tcl,route)
@@ -136,14 +146,31 @@ $(REPORTS)/route_slvt.txt: $(BUILD_DIR)/5_route.odb scripts/slvt_report.tcl
 	@$(call slvt_report,$<)
 
 # ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+eco: $(REPORTS)/eco_slvt.txt
+
+$(STAMPS)/eco.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
+	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
+	    -t flow/eco.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
+
+$(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.inputs.sha
+	$(call run_logged,$(OPENROAD) flow/eco.tcl,eco)
+	@cat $(REPORTS)/eco.txt
+
+$(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
+	@$(call slvt_report,$<)
+
+# ----------------------------------------------------------------------------
 # Finish and GDS
 # ----------------------------------------------------------------------------
 
 finish: $(REPORTS)/final_slvt.txt
 
-$(STAMPS)/finish.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
+$(STAMPS)/finish.inputs.sha: $(REPORTS)/eco_slvt.txt FORCE
 	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" \
-	    $(CONFIG) -t flow/finish.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
+	    $(CONFIG) -t flow/finish.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_3_eco.odb
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.inputs.sha
 	$(call run_logged,$(OPENROAD) flow/finish.tcl,finish)
@@ -286,8 +313,25 @@ early-synth: $(REPORTS)/synth_slvt.txt
 early: $(BUILD_DIR)/3_place.odb
 	signoff run signoff/mdu.toml --early $<
 
+# The sign-off command, then the project's own checks on the final
+# database. Every part runs, and the target fails if any part failed.
+FINAL_CHECKS := $(BUILD_DIR)/final_checks
+
 signoff: finish
-	signoff run signoff/mdu.toml
+	@mkdir -p $(FINAL_CHECKS); failed=0; \
+	signoff run signoff/mdu.toml || failed=1; \
+	CHECK_PLACED=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl \
+	    > $(FINAL_CHECKS)/floorplan.txt 2>&1 || failed=1; \
+	grep -E '^(PASS|OPEN|FAIL) |^check_floorplan' $(FINAL_CHECKS)/floorplan.txt; \
+	python3 scripts/scan_shift_sim.py --netlist $(BUILD_DIR)/6_final.v --chains $(SCAN_CHAINS) \
+	    --out $(FINAL_CHECKS)/scan_sim > $(FINAL_CHECKS)/scan_sim.txt 2>&1 || failed=1; \
+	tail -n 1 $(FINAL_CHECKS)/scan_sim.txt; \
+	python3 scripts/reset_xcheck.py --rtl rtl --models models --out $(FINAL_CHECKS)/xcheck \
+	    > $(FINAL_CHECKS)/xcheck.txt 2>&1 || failed=1; \
+	tail -n 1 $(FINAL_CHECKS)/xcheck.txt; \
+	for stage in synth cts route final; do echo "SLVT after $$stage: $$(tail -n 1 $(REPORTS)/$${stage}_slvt.txt)"; done; \
+	grep -q 'PASS$$' $(REPORTS)/final_slvt.txt || failed=1; \
+	if [ $$failed -ne 0 ]; then echo "make signoff: a part failed, see above"; exit 1; fi
 
 clean:
 	rm -rf $(BUILD_DIR)

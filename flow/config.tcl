@@ -127,11 +127,16 @@ set ::clock_wire_layer       M5
 # tree of their own, and join the register tree after it
 set ::sram_clock_pin         clk
 
-# Setup margin covers the step from placement estimates to routed
+# Setup margin covers part of the step from placement estimates to routed
 # parasitics. Hold margin covers about 6 ps of flat timing at the top
-# against the block alone and the step from estimates to extraction.
+# against the block alone and a few ps from estimates to extraction.
 set ::cts_setup_margin_ps    10
-set ::cts_hold_margin_ps     15
+set ::cts_hold_margin_ps     10
+
+# Nets with less setup slack than this at the slow corner are kept out of
+# hold repair. A BUFx2 hold buffer costs about 40 ps at SS.
+set ::hold_guard_ps          40
+set ::port_branch_buffer     BUFx2_ASAP7_75t_R
 
 # Setup repair takes the worst tenth of the failing endpoints. On all of
 # them it ran for 25 minutes on paths that logic depth holds, and won 4%
@@ -151,9 +156,22 @@ set ::top_supply_layer       M9
 # Global-route capacity kept back on every signal layer, as in the platform
 set ::route_layer_adjustment 0.25
 
+# Repair on global-route parasitics keeps the clock tree stage's hold
+# margin and a smaller setup margin, since only extraction is left
+set ::grt_setup_margin_ps    5
+set ::grt_hold_margin_ps     10
+
 # Detailed routing starts only on a global route without overflow and with
 # setup slack at the slow corner no worse than this
 set ::route_wns_limit_ps     [setting_from_env ROUTE_WNS_LIMIT_PS -100]
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Repair on extracted parasitics, with the margins of sign-off itself
+set ::eco_setup_margin_ps    0
+set ::eco_hold_margin_ps     5
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -15,6 +15,7 @@ file mkdir $reports_dir
 
 source flow/cts_load.tcl
 source flow/cts_figures.tcl
+source flow/hold_guard.tcl
 load_stage_database $::build_dir/3_place.odb
 
 # Shift paths stay timed in the flow, so that they get hold repair
@@ -152,10 +153,26 @@ repair_timing -setup \
     -verbose
 unset_case_analysis [get_ports scan_en]
 
-# Hold with shift paths timed too, at both corners
+# Hold with shift paths timed too, at both corners, and off the nets that
+# setup needs. Registers that take a port directly get a branch of their
+# own first (hold_guard.tcl).
+set_case_analysis 0 [get_ports scan_en]
+split_port_captures $::hold_guard_ps $reports_dir/cts_port_branches.txt
+estimate_parasitics -placement
+set guarded [set_hold_guard $::hold_guard_ps $reports_dir/cts_hold_guard.txt]
+unset_case_analysis [get_ports scan_en]
 repair_timing -hold \
     -hold_margin $::cts_hold_margin_ps \
     -verbose
+release_hold_guard $guarded
+
+# Setup again, for what hold repair and its legalization moved
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup \
+    -setup_margin $::cts_setup_margin_ps \
+    -repair_tns   $::cts_repair_tns_pct \
+    -verbose
+unset_case_analysis [get_ports scan_en]
 
 detailed_placement
 optimize_mirroring

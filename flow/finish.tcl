@@ -15,7 +15,7 @@ file mkdir $reports_dir
 # Database and constraints
 # ----------------------------------------------------------------------------
 
-load_stage_database $::build_dir/5_route.odb
+load_stage_database $::build_dir/5_3_eco.odb
 set ::clock_tree_built 1
 read_sdc $::sdc_func
 

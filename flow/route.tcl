@@ -1,5 +1,5 @@
 # ============================================================================
-# route.tcl : global and detailed routing
+# route.tcl : detailed routing
 # ============================================================================
 
 source flow/config.tcl
@@ -11,60 +11,17 @@ set reports_dir $::build_dir/reports
 file mkdir $reports_dir
 
 # ----------------------------------------------------------------------------
-# Database and constraints
+# Database
 # ----------------------------------------------------------------------------
 
-load_stage_database $::build_dir/4_cts.odb
+# The database holds the global route of grt.tcl
+load_stage_database $::build_dir/5_1_grt.odb
 set ::clock_tree_built 1
 read_sdc $::sdc_func
-
-# ----------------------------------------------------------------------------
-# Global route
-# ----------------------------------------------------------------------------
 
 set_routing_layers \
     -signal $::min_route_layer-$::max_route_layer \
     -clock  $::min_clock_layer-$::max_clock_layer
-set_global_routing_layer_adjustment $::min_route_layer-$::max_route_layer $::route_layer_adjustment
-
-pin_access
-
-# Without -allow_congestion the router stops on any overflow that its
-# congestion passes leave, and the report shows where
-set congestion_report $reports_dir/route_congestion.rpt
-if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
-    write_db $::build_dir/5_1_grt_failed.odb
-    error "route.tcl: global routing left overflow, see $congestion_report and 5_1_grt_failed.odb ($message)"
-}
-puts "route.tcl: global routing has no overflow"
-
-# ----------------------------------------------------------------------------
-# Timing at global route
-# ----------------------------------------------------------------------------
-
-estimate_parasitics -global_routing
-
-set summary [open $reports_dir/route_grt.txt w]
-set wns [sta::worst_slack -scene $::corner_slow -max]
-puts $summary [format "%-28s %12.1f" wns_setup_ss_ps $wns]
-puts $summary [format "%-28s %12.1f" tns_setup_ss_ps [sta::total_negative_slack -scene $::corner_slow -max]]
-puts $summary [format "%-28s %12.1f" wns_hold_ff_ps  [sta::worst_slack -scene $::corner_fast -min]]
-puts $summary [format "%-28s %12.1f" tns_hold_ff_ps  [sta::total_negative_slack -scene $::corner_fast -min]]
-puts $summary [format "%-28s %12.1f" wns_limit_ps    $::route_wns_limit_ps]
-close $summary
-set summary [open $reports_dir/route_grt.txt r]
-puts [read $summary]
-close $summary
-
-report_checks -path_delay max -scenes $::corner_slow -group_path_count 5 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports_dir/route_grt_setup.txt
-report_checks -path_delay min -scenes $::corner_fast -group_path_count 5 \
-    -format full_clock_expanded -digits 1 > $reports_dir/route_grt_hold.txt
-
-if {$wns < $::route_wns_limit_ps} {
-    write_db $::build_dir/5_1_grt_failed.odb
-    error "route.tcl: setup slack at $::corner_slow is $wns ps at global route, below the limit of $::route_wns_limit_ps ps"
-}
 
 # ----------------------------------------------------------------------------
 # Detailed route

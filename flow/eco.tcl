@@ -1,0 +1,169 @@
+# ============================================================================
+# eco.tcl : timing repair on the routed database
+# ============================================================================
+
+source flow/config.tcl
+source $::tech_vars
+source flow/cts_load.tcl
+source flow/hold_guard.tcl
+set_thread_count $::threads
+
+set reports_dir $::build_dir/reports
+file mkdir $reports_dir
+
+# ----------------------------------------------------------------------------
+# Database and extracted parasitics
+# ----------------------------------------------------------------------------
+
+load_stage_database $::build_dir/5_route.odb
+set ::clock_tree_built 1
+read_sdc $::sdc_func
+
+set block [ord::get_db_block]
+
+set_routing_layers \
+    -signal $::min_route_layer-$::max_route_layer \
+    -clock  $::min_clock_layer-$::max_clock_layer
+
+proc extract_both_corners {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::rcx_rules
+    write_spef $spef
+    foreach corner [list $::corner_slow $::corner_fast] {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc write_eco_summary {path} {
+    set_case_analysis 0 [get_ports scan_en]
+    set summary [open $path w]
+    puts $summary [format "%-28s %12.1f" wns_setup_ss_ps [sta::worst_slack -scene $::corner_slow -max]]
+    puts $summary [format "%-28s %12.1f" tns_setup_ss_ps [sta::total_negative_slack -scene $::corner_slow -max]]
+    puts $summary [format "%-28s %12.1f" wns_hold_ff_ps  [sta::worst_slack -scene $::corner_fast -min]]
+    puts $summary [format "%-28s %12.1f" tns_hold_ff_ps  [sta::total_negative_slack -scene $::corner_fast -min]]
+    puts $summary [format "%-28s %12.1f" wns_hold_ss_ps  [sta::worst_slack -scene $::corner_slow -min]]
+    close $summary
+    unset_case_analysis [get_ports scan_en]
+    set summary [open $path r]
+    puts [read $summary]
+    close $summary
+}
+
+extract_both_corners $::build_dir/5_route.spef
+puts "eco.tcl: before repair, on extracted parasitics"
+write_eco_summary $reports_dir/eco_before.txt
+
+# ----------------------------------------------------------------------------
+# Net signatures
+# ----------------------------------------------------------------------------
+
+# A net whose pins change or move loses its wires and is routed again.
+# Every other net keeps its detailed route.
+proc net_signatures {block} {
+    set signatures [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+        }
+        dict set signatures [$net getName] [lsort $pins]
+    }
+    return $signatures
+}
+
+set signatures_before [net_signatures $block]
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Cells are sized and buffered first. Those left as they were are then
+# locked for legalization, so that only new and resized cells move.
+set masters_before [dict create]
+foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup \
+    -setup_margin $::eco_setup_margin_ps \
+    -verbose
+set guarded [set_hold_guard $::hold_guard_ps $reports_dir/eco_hold_guard.txt]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold \
+    -hold_margin $::eco_hold_margin_ps \
+    -verbose
+release_hold_guard $guarded
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters_before $name]
+            && [dict get $masters_before $name] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+set_placement_padding -global -left $::place_pad_sites -right $::place_pad_sites
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_connect
+
+set signatures_after [net_signatures $block]
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne [dict get $signatures_after $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+        incr changed
+    }
+}
+puts "eco.tcl: $changed nets changed and lose their detailed route"
+
+global_route -end_incremental \
+    -congestion_report_file $reports_dir/eco_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route of the changed nets
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $reports_dir/eco_drc.rpt \
+    -verbose 1
+
+set violations [drt::detailed_route_num_drvs]
+if {![design_is_routed]} {
+    error "eco.tcl: some nets are left unrouted"
+}
+
+extract_both_corners $::build_dir/5_3_eco.spef
+puts "eco.tcl: after repair, on extracted parasitics"
+write_eco_summary $reports_dir/eco.txt
+set summary [open $reports_dir/eco.txt a]
+puts $summary [format "%-28s %12d" nets_rerouted $changed]
+puts $summary [format "%-28s %12d" router_violations $violations]
+close $summary
+
+report_checks -path_delay max -scenes $::corner_slow -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports_dir/eco_setup.txt
+report_checks -path_delay min -scenes $::corner_fast -group_path_count 5 \
+    -format full_clock_expanded -digits 1 > $reports_dir/eco_hold.txt
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+write_db $::build_dir/5_3_eco.odb

@@ -1,0 +1,116 @@
+# ============================================================================
+# grt.tcl : global route and repair on global-route parasitics
+# ============================================================================
+
+source flow/config.tcl
+source $::tech_vars
+source flow/cts_load.tcl
+source flow/hold_guard.tcl
+set_thread_count $::threads
+
+set reports_dir $::build_dir/reports
+file mkdir $reports_dir
+
+# ----------------------------------------------------------------------------
+# Database and constraints
+# ----------------------------------------------------------------------------
+
+load_stage_database $::build_dir/4_cts.odb
+set ::clock_tree_built 1
+read_sdc $::sdc_func
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_routing_layers \
+    -signal $::min_route_layer-$::max_route_layer \
+    -clock  $::min_clock_layer-$::max_clock_layer
+set_global_routing_layer_adjustment $::min_route_layer-$::max_route_layer $::route_layer_adjustment
+
+pin_access
+
+# Without -allow_congestion the router stops on any overflow that its
+# congestion passes leave, and the report shows where
+set congestion_report $reports_dir/route_congestion.rpt
+if {[catch {global_route -congestion_report_file $congestion_report -verbose} message]} {
+    write_db $::build_dir/5_1_grt_failed.odb
+    error "grt.tcl: global routing left overflow, see $congestion_report and 5_1_grt_failed.odb ($message)"
+}
+puts "grt.tcl: global routing has no overflow"
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Moved and new cells are routed again after each legalization
+proc reroute_changed {step} {
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental \
+        -congestion_report_file $::build_dir/reports/route_congestion_$step.rpt
+}
+
+set_placement_padding -global -left $::place_pad_sites -right $::place_pad_sites
+estimate_parasitics -global_routing
+puts "grt.tcl: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+repair_design
+reroute_changed design
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup \
+    -setup_margin $::grt_setup_margin_ps \
+    -repair_tns   $::cts_repair_tns_pct \
+    -verbose
+set guarded [set_hold_guard $::hold_guard_ps $reports_dir/grt_hold_guard.txt]
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold \
+    -hold_margin $::grt_hold_margin_ps \
+    -verbose
+release_hold_guard $guarded
+reroute_changed timing
+
+check_placement -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Timing at global route
+# ----------------------------------------------------------------------------
+
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+
+set summary [open $reports_dir/route_grt.txt w]
+set wns [sta::worst_slack -scene $::corner_slow -max]
+puts $summary [format "%-28s %12.1f" wns_setup_ss_ps $wns]
+puts $summary [format "%-28s %12.1f" tns_setup_ss_ps [sta::total_negative_slack -scene $::corner_slow -max]]
+puts $summary [format "%-28s %12.1f" wns_hold_ff_ps  [sta::worst_slack -scene $::corner_fast -min]]
+puts $summary [format "%-28s %12.1f" tns_hold_ff_ps  [sta::total_negative_slack -scene $::corner_fast -min]]
+puts $summary [format "%-28s %12.1f" wns_hold_ss_ps  [sta::worst_slack -scene $::corner_slow -min]]
+puts $summary [format "%-28s %12.1f" wns_limit_ps    $::route_wns_limit_ps]
+close $summary
+set summary [open $reports_dir/route_grt.txt r]
+puts [read $summary]
+close $summary
+
+report_checks -path_delay max -scenes $::corner_slow -group_path_count 5 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports_dir/route_grt_setup.txt
+report_checks -path_delay min -scenes $::corner_fast -group_path_count 5 \
+    -format full_clock_expanded -digits 1 > $reports_dir/route_grt_hold.txt
+report_design_area
+
+# ----------------------------------------------------------------------------
+# Checkpoint
+# ----------------------------------------------------------------------------
+
+# The database is kept either way, so that a failed gate can be read
+if {$wns < $::route_wns_limit_ps} {
+    write_db $::build_dir/5_1_grt_failed.odb
+    error "grt.tcl: setup slack at $::corner_slow is $wns ps at global route, below the limit of $::route_wns_limit_ps ps"
+}
+write_guides $::build_dir/5_1_grt.guide
+write_db $::build_dir/5_1_grt.odb
