@@ -208,7 +208,27 @@ The names of the directed cases follow the row numbers.
      - The R7 cases of the testbench's control run, with core and fabric
        resets in mid-transfer.
 
+   * - R18
+     - The layout: hold repair after the clock tree put buffers on the input
+       trunk of ``st_age``, which every load queue entry compares, and setup
+       at SS fell from -40.7 ps to -161.4 ps.
+     - high
+     - Nets with under 40 ps of setup slack are held out of hold repair, and
+       setup is repaired again after it.
+     - Runs 006 and 008.
+   * - R19
+     - The layout: a register that takes an input port with no gate between
+       needs about 40 ps of hold delay at FF, because the port's minimum delay
+       is zero against the mean clock arrival. Where the port also feeds a
+       setup-critical compare, no net is left for hold repair, and hold
+       missed by 53.7 ps.
+     - high
+     - Such registers are moved onto a branch buffer of their own before hold
+       repair, so that one delay serves every entry.
+     - Runs 008 and 009.
+
 Rows R14 to R17 were found by the project's own protocol model and unit
-checks after the review, and each changed the specification. Later rows are
+checks after the review, and each changed the specification. Rows R18 and R19
+were found in the layout runs and changed the flow only. Later rows are
 added only for faults that a run or a review shows, each with its failing
 case.

@@ -430,6 +430,21 @@ Clock tree, repair and hold buffers and the scan flip-flops raise the
 utilization after synthesis. The floorplan script repeats this arithmetic on
 the synthesized netlist. The outline is fixed at RTL freeze.
 
+The RTL was frozen at ``ENTRIES`` = 30. The table below gives the figures of
+the frozen netlist and the outline that the floorplan script derived from it
+(run 005, rebuilt exactly in run 008).
+
+====================================================== ==============================
+Figure                                                 Value
+====================================================== ==============================
+synthesized standard-cell area                         6,306.5 um2
+standard-cell area with scan flip-flops                6,868.1 um2
+macro area, from the macro LEF                         2,849.1 um2
+core                                                   185.328 x 114.210 um, 423 rows
+die                                                    189.648 x 118.530 um, 1.6000:1
+utilization at floorplan, without and with taps        45.91%, 46.30%
+====================================================== ==============================
+
 7.2 Pins
 --------
 

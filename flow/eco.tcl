@@ -90,7 +90,9 @@ global_route -start_incremental
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup \
     -setup_margin $::eco_setup_margin_ps \
+    -repair_tns   $::cts_repair_tns_pct \
     -verbose
+split_port_captures $::hold_guard_ps $reports_dir/eco_port_branches.txt
 set guarded [set_hold_guard $::hold_guard_ps $reports_dir/eco_hold_guard.txt]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold \

@@ -22,6 +22,21 @@ read_sdc $::sdc_func
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Picture
+# ----------------------------------------------------------------------------
+
+# Drawn before fill, so that the units stay apart in it
+source flow/layout_rectangles.tcl
+if {![info exists ::env(PYTHON_EXE)]} {
+    error "finish.tcl: PYTHON_EXE is not set, so the layout picture cannot be drawn"
+}
+write_layout_rectangles $reports_dir/final_layout.txt
+if {[catch {exec $::env(PYTHON_EXE) flow/layout_image.py $reports_dir/final_layout.txt \
+                 $reports_dir/final.png} message]} {
+    error "finish.tcl: the layout picture failed: $message"
+}
+
+# ----------------------------------------------------------------------------
 # Fill
 # ----------------------------------------------------------------------------
 

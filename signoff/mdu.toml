@@ -68,6 +68,17 @@ reason = "scan flip-flops are swapped in and the chains stitched after placement
 figure = "ir_drop_pct"
 max    = 1.5
 
+# The outline was fixed at RTL freeze
+[[goal]]
+figure = "die_width_um"
+min    = 189.64
+max    = 189.66
+
+[[goal]]
+figure = "die_height_um"
+min    = 118.52
+max    = 118.54
+
 # ------------------------------------------------------------------------------
 # Structure
 # ------------------------------------------------------------------------------
