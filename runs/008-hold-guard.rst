@@ -34,6 +34,7 @@ Hold TNS, FF, clock tree           0            -5.07 ns
 Hold WNS, SS, clock tree           --           -73.6 ps
 Hold buffers                       6,693        4,598
 Placed cells after the tree        52,128       50,063
+Placed cells after global route    --           50,726
 Setup WNS, SS, global route        -226.0 ps    -72.5 ps
 Setup TNS, SS, global route        -38.4 ns     -19.9 ns
 Hold WNS, FF, global route         +4.0 ps      -58.6 ps

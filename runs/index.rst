@@ -21,7 +21,7 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 005   ENTRIES 30, port paths    placement   -2.5       -0.0025    -6.8      --         --     43,583          7,053
 006   clock tree, global route  global rt.  -226.0     -38.4      +4.0      0          --     52,128          --
 007   40-sink leaves (trial)    clock tree  -134.6     -8.56      -20.0     --         --     51,395          --
-008   hold guard                global rt.  -72.5      -19.9      -58.6     0          --     50,063          --
+008   hold guard                global rt.  -72.5      -19.9      -58.6     0          --     50,726          --
 009   port-capture branches     global rt.  -75.1      -21.1      -23.4     0          --     50,848          --
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
