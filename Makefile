@@ -5,6 +5,9 @@
 SHELL      := /bin/bash
 BUILD_DIR  := build/mdu
 THREADS    := 8
+
+# Detailed routing runs alone and takes most of the machine
+ROUTE_THREADS := 14
 ENTRIES    := 30
 FLOW_HOME  ?= /opt/orfs/flow
 
@@ -136,11 +139,11 @@ $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.inputs.sha
 route: $(REPORTS)/route_slvt.txt
 
 $(STAMPS)/route.inputs.sha: $(BUILD_DIR)/5_1_grt.odb FORCE
-	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) Routing \
+	@$(STAMP) $@ -s ROUTE_THREADS=$(ROUTE_THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) Routing \
 	    -t flow/route.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_1_grt.odb
 
 $(BUILD_DIR)/5_route.odb: $(STAMPS)/route.inputs.sha
-	$(call run_logged,$(OPENROAD) flow/route.tcl,route)
+	$(call run_logged,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/route.tcl,route)
 
 $(REPORTS)/route_slvt.txt: $(BUILD_DIR)/5_route.odb scripts/slvt_report.tcl
 	@$(call slvt_report,$<)
@@ -152,11 +155,11 @@ $(REPORTS)/route_slvt.txt: $(BUILD_DIR)/5_route.odb scripts/slvt_report.tcl
 eco: $(REPORTS)/eco_slvt.txt
 
 $(STAMPS)/eco.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
-	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
+	@$(STAMP) $@ -s ROUTE_THREADS=$(ROUTE_THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
 	    -t flow/eco.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.inputs.sha
-	$(call run_logged,$(OPENROAD) flow/eco.tcl,eco)
+	$(call run_logged,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl,eco)
 	@cat $(REPORTS)/eco.txt
 
 $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
@@ -168,12 +171,20 @@ $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
 
 finish: $(REPORTS)/final_slvt.txt
 
-$(STAMPS)/finish.inputs.sha: $(REPORTS)/eco_slvt.txt FORCE
-	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" \
-	    $(CONFIG) -t flow/finish.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_3_eco.odb
+# ECO=0 finishes the routed database as it is, without the ECO stage
+ECO := 1
+ifeq ($(ECO),1)
+FINISH_FROM := 5_3_eco
+else
+FINISH_FROM := 5_route
+endif
+
+$(STAMPS)/finish.inputs.sha: $(REPORTS)/$(if $(filter 1,$(ECO)),eco,route)_slvt.txt FORCE
+	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -s FINISH_FROM=$(FINISH_FROM) \
+	    $(CONFIG) -t flow/finish.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/$(FINISH_FROM).odb
 
 $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.inputs.sha
-	$(call run_logged,$(OPENROAD) flow/finish.tcl,finish)
+	$(call run_logged,FINISH_FROM=$(FINISH_FROM) $(OPENROAD) flow/finish.tcl,finish)
 
 $(REPORTS)/final_slvt.txt: $(BUILD_DIR)/6_final.odb scripts/slvt_report.tcl
 	@$(call slvt_report,$<)
@@ -317,9 +328,13 @@ early: $(BUILD_DIR)/3_place.odb
 # database. Every part runs, and the target fails if any part failed.
 FINAL_CHECKS := $(BUILD_DIR)/final_checks
 
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the main figures
+SIGNOFF_FLAGS :=
+
 signoff: finish
 	@mkdir -p $(FINAL_CHECKS); failed=0; \
-	signoff run signoff/mdu.toml || failed=1; \
+	signoff run signoff/mdu.toml $(SIGNOFF_FLAGS) || failed=1; \
 	CHECK_PLACED=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl \
 	    > $(FINAL_CHECKS)/floorplan.txt 2>&1 || failed=1; \
 	grep -E '^(PASS|OPEN|FAIL) |^check_floorplan' $(FINAL_CHECKS)/floorplan.txt; \

@@ -11,8 +11,7 @@ Norite-MDU integration notes
 
 The MDU is hardened once as the flat block ``mdu`` and placed eight times in
 the SoC, once in each core. Its outline is a rectangle of 1.6:1 with the wide
-side horizontal, about 187.92 x 117.45 um (estimate), and will be fixed at
-RTL freeze. The block's functions, ports and cycle behaviour are given in the
+side horizontal, 189.648 x 118.530 um, fixed at RTL freeze. The block's functions, ports and cycle behaviour are given in the
 Norite-MDU interface specification. Its floorplan, clocking and power plan are
 given in the Norite-MDU block specification.
 

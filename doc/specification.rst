@@ -551,7 +551,7 @@ the store check carries the select result north to the flush register.
      ld0_*  ld1_*  st_*        sd_*        fwd0_*  fwd1_*
     west: clk, rst_n, scan_*, hclk, hresetn, AHB-Lite
 
-    187.92 x 117.45 um (estimate), not to scale
+    189.648 x 118.530 um, not to scale
 
 8 Power
 =======

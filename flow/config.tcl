@@ -153,8 +153,11 @@ set ::min_clock_layer        M4
 set ::max_clock_layer        M7
 set ::top_supply_layer       M9
 
-# Global-route capacity kept back on every signal layer, as in the platform
-set ::route_layer_adjustment 0.25
+# Global-route capacity kept back by layer. With the platform's 0.25 on
+# every layer, M5 to M7 carried 14% of the wire, and detailed routing left
+# 26,915 violations after its first pass, most of them on M2 (run 009).
+# More is kept back low, so that long nets climb.
+set ::route_layer_adjustments {M2 0.60 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 
 # Repair on global-route parasitics keeps the clock tree stage's hold
 # margin and a smaller setup margin, since only extraction is left

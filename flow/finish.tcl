@@ -15,7 +15,8 @@ file mkdir $reports_dir
 # Database and constraints
 # ----------------------------------------------------------------------------
 
-load_stage_database $::build_dir/5_3_eco.odb
+# The ECO stage's database, or the routed one where the ECO is left out
+load_stage_database $::build_dir/[setting_from_env FINISH_FROM 5_3_eco].odb
 set ::clock_tree_built 1
 read_sdc $::sdc_func
 

@@ -26,7 +26,9 @@ read_sdc $::sdc_func
 set_routing_layers \
     -signal $::min_route_layer-$::max_route_layer \
     -clock  $::min_clock_layer-$::max_clock_layer
-set_global_routing_layer_adjustment $::min_route_layer-$::max_route_layer $::route_layer_adjustment
+foreach {layer adjustment} $::route_layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
 
 pin_access
 
