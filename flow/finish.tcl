@@ -23,6 +23,28 @@ read_sdc $::sdc_func
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# insert_buffer gives a new buffer and its net the same number, so a buffer
+# named port_branch15288 drives the net port_branch15288. Verilog keeps
+# instances and nets in one name space, so such nets are renamed.
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$block findInst $name] eq "NULL"} {
+        continue
+    }
+    set suffix 0
+    while {[$block findNet "${name}_net$suffix"] ne "NULL"} {
+        incr suffix
+    }
+    $net rename "${name}_net$suffix"
+    incr renamed
+}
+puts "finish.tcl: $renamed nets renamed away from an instance's name"
+
+# ----------------------------------------------------------------------------
 # Picture
 # ----------------------------------------------------------------------------
 
