@@ -55,3 +55,35 @@ Setup TNS, SS, global route        -21.1 ns     -4.89 ns
 Hold WNS, FF, global route         -23.4 ps     -17.7 ps
 Hold TNS, FF, global route         -0.10 ns     -0.07 ns
 ================================== ============ ============
+
+Detailed routing (``make route``, 14 threads) then ran to the end with no
+violation left. Its passes are listed below (``logs/route.log``).
+
+====== ============ ===============
+Pass   Violations   Elapsed (min)
+====== ============ ===============
+0      18,045       27.9
+1      3,164        about 40
+2      2,342        39.4
+3      47           22.0
+4      5            19.5
+5      5            about 2
+6      0            5.2
+====== ============ ===============
+
+The route took 159 minutes in all, with a peak of 26.3 GB, and left 472.4 mm
+of wire and 654,288 vias. The SLVT report on the routed database counts no
+SLVT instance::
+
+    route.tcl: 0 violations after detailed routing
+    SLVT instances: 0, PASS
+
+3 Diagnosis
+===========
+
+Keeping capacity back low in global routing moved long nets to M5 and M6,
+which cut the first pass's violations by a third and shortened the long
+paths. Two passes held most of the time on a few tiles, where a single
+thread worked alone for over ten minutes. The ECO stage was not run on this
+database, because the session's time went to detailed routing. The final
+database is finished from the routed one as it stands (``make signoff ECO=0``).

@@ -11,11 +11,11 @@ times in the SoC.
 
 ![Placed layout, run 005](runs/005-placement.png)
 
-**The design is not signed off.** The layout has reached global routing with
-no overflow, but setup at SS misses by 226 ps there (run 006), so detailed
-routing, the GDS, the hand-off views and a full `signoff run` are open. The RTL
-is not frozen yet, because run 006 calls for one more change to the store
-check's age compare.
+**The design is not signed off.** The layout is routed with no
+violation (run 010) and the flow now reaches the GDS, but setup at SS still
+misses on the load queue's allocation path (-57.9 ps at global route), and a
+full `make signoff` on the routed database had not finished when this was
+written. The RTL is frozen.
 
 ## Targets and results
 
@@ -23,56 +23,50 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS after placement | WNS no worse than -62 ps | -2.5 ps | 005 |
-| Core clock, setup at SS after global route | 0 ps | -226.0 ps | 006 |
-| Core clock, setup at SS after routing | 0 ps | not reached | |
-| Hold at FF after global route | 0 ps | +4.0 ps | 006 |
-| Routing overflow at global route | none | none (27.5% used) | 006 |
-| Placed cells | about 50,000 | 43,583 before the clock tree, 52,128 after it (ENTRIES = 30) | 005, 006 |
+| Core clock, setup at SS after placement | WNS no worse than -62 ps | -2.5 ps | 005, rebuilt in 008 |
+| Core clock, setup at SS after global route | 0 ps | -57.9 ps (TNS -4.89 ns) | 010 |
+| Hold at FF after global route | 0 ps | -17.7 ps (TNS -0.07 ns) | 010 |
+| Routing overflow at global route | none | none (31.4% used) | 010 |
+| Detailed-route violations | none | none | 010 |
+| Placed cells | about 50,000 | 43,583 before the clock tree, 50,198 after it, 50,848 after global-route repair (ENTRIES = 30) | 005, 009, 010 |
 | Outline | 1.6:1, wide side horizontal | 189.648 x 118.530 um, 1.6000 | 005 |
 | Utilization at floorplan | 46% | 45.91% (46.30% with taps) | 005 |
 | Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 005 |
 | SRAM macros | 8 | 8 (2,849 um2) | 005 |
-| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, placement and the clock tree | 006 |
+| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree and routing | 010 |
 | Load results per cycle | 2.0 | 2.000000 | bench workload |
 | Drains per cycle | 1.0 | 1.000000 | bench workload |
-| Static IR drop | 3% per rail (1.5% for the block) | not reached | |
 | Coverage, lines and branches | 90% | 100% and 100% | sign-off function run |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off function run |
+| Equivalence, RTL to netlist and netlist to netlist; gate simulation; structure; crossings | pass | pass on the global-route database of run 010 | 010 |
+| Static IR drop | 3% per rail (1.5% for the block) | not yet measured on the routed database | |
 
 The function figures come from `signoff run signoff/mdu.toml --only
-lock,design,bench,coverage,mutants` on the committed RTL and bench, which gave
+lock,design,bench,coverage,mutants` on the frozen RTL and bench, which gave
 SIGNOFF PARTIAL with every run check passing. The one surviving mutant
 (`rtl/mdu_load_queue.sv:163`, allocation of the highest free entry with no
 load at `ld1_`) changes no output by our reading, because the entry's clock is
 gated off in that case, but the command's proof of it did not finish, so it
-stands as a survivor.
+stands as a survivor. The logic figures of run 010 come from `signoff run
+--only gatesim,equiv,rtl,structure,crossings` on the global-route database
+with the finish stage's net renaming applied.
 
 ## Status
 
-Closed: the specification and its review table, the protocol model, the RTL at
-full size, the testbench with its reference model, the constraints of both
-modes, synthesis, floorplan, power grid, scan and placement. The clock tree
-and global routing have run, but their timing is not met. Open, each with its
-figure in `signoff/pending`:
+The layout is routed with no
+violation (run 010) and the flow now reaches the GDS, but setup at SS still
+misses on the load queue's allocation path (-57.9 ps at global route), and a
+full `make signoff` on the routed database had not finished when this was
+written. The RTL is frozen.LIST
 
-- setup after the clock tree (run 006), whose causes are hold buffers on the
-  `st_age` input trunk and a ripple age compare behind that port;
-- 6,693 hold buffers and 1,183 clock buffers, which take the placed cell
-  count to 52,128; a trial with larger clock-tree leaves halved the clock
-  buffers (run 007) but is not in the flow yet;
-- the load queue's position, in the middle band rather than against the south
-  edge (run 005);
-- detailed routing, GDS, the hand-off views (`make views`), power, static IR
-  drop, DRC and LVS, and a full sign-off run;
-- RTL freeze.
+## RTL freeze
 
-The project's own checks stand in where the command measures nothing: the
-floorplan and scan check (`make check-floorplan`), the scan shift simulation
-(`make scan-sim`), the four-state reset simulation (`make xcheck`) and the
-SLVT report after each stage. Icarus cannot compile nine lines of the RTL
-(a part-select after a variable index into a packed array), so the reset
-simulation runs on the RTL as Yosys elaborates it, and says so.
+The RTL was frozen at commit 27b8a26, with `ENTRIES` = 30. After the freeze an
+RTL change needs a reason from a report, a review or a failing test. The
+frozen netlist has 6,306.5 um2 of standard cells at synthesis (6,868.1 um2 with
+scan flip-flops) and 2,849.1 um2 of macros. At 46% utilization this gives a
+die of 189.648 x 118.530 um (1.6000:1) around a core of 185.328 x 114.210 um,
+which `signoff/mdu.toml` holds as goals.
 
 ## Use
 
@@ -84,15 +78,16 @@ in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: function checks through sign-off, the flow through placement, early sign-off, the floorplan check, the scan and reset simulations and the project's own checks; ends with `N passed, N failed`. It takes about an hour on 15 cores, over the 20 minutes aimed at, because synthesis and placement of the full design take about 35 |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow by stage, each with a checkpoint in `build/mdu/` |
-| `make signoff` | the whole flow and `signoff run signoff/mdu.toml` |
+| `make ci` | the test command: function checks through sign-off, the flow through placement, early sign-off, the floorplan check, the scan and reset simulations and the project's own checks; ends with `N passed, N failed`. Synthesis and placement alone take 13 minutes (the rebuild of run 008), so CI runs near or over the 20 minutes aimed at |
+| `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow by stage, each with a checkpoint in `build/mdu/` |
+| `make signoff` | the whole flow, `signoff run signoff/mdu.toml`, and the project's own checks on the final database |
 | `make model` | the Murphi model of the pipeline (outside CI) |
 | `make test` | the project's own checks on their bad inputs |
 | `make views` | the hand-off views: LEF, SS and FF Liberty, SPEF, netlist, SDC and pin order file, from the final database |
 
-`build/` is best a link to a folder outside the checkout. Stages rerun when the
-content of their inputs changes.
+Stages before detailed routing run on 8 threads, and detailed routing and the
+ECO on 14. `build/` is best a link to a folder outside the checkout. Stages
+rerun when the content of their inputs changes.
 
 ## Layout of the repository
 
