@@ -9,7 +9,7 @@ on ASAP7 with RVT and LVT cells only, at an 800 MHz core clock, with about
 50,000 placed cells and 8 SRAM macros, and is hardened once and placed eight
 times in the SoC.
 
-![Placed layout, run 005](runs/005-placement.png)
+![Routed layout before fill, run 010](runs/010-layout.png)
 
 **The design is not signed off.** The layout is routed with no
 violation (run 010) and the flow now reaches the GDS, but setup at SS still
@@ -28,7 +28,9 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 | Hold at FF after global route | 0 ps | -17.7 ps (TNS -0.07 ns) | 010 |
 | Routing overflow at global route | none | none (31.4% used) | 010 |
 | Detailed-route violations | none | none | 010 |
-| Placed cells | about 50,000 | 43,583 before the clock tree, 50,198 after it, 50,848 after global-route repair (ENTRIES = 30) | 005, 009, 010 |
+| Core clock, setup at SS after routing, the flow's own extraction | 0 ps | -49.3 ps (TNS -2.13 ns) | 010 |
+| Hold at FF after routing, the flow's own extraction | 0 ps | -19.1 ps (TNS -0.07 ns) | 010 |
+| Placed cells | about 50,000 | 43,583 before the clock tree, 50,198 after it, 50,954 routed (ENTRIES = 30) | 005, 009, 010 |
 | Outline | 1.6:1, wide side horizontal | 189.648 x 118.530 um, 1.6000 | 005 |
 | Utilization at floorplan | 46% | 45.91% (46.30% with taps) | 005 |
 | Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 005 |
@@ -39,7 +41,7 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 | Coverage, lines and branches | 90% | 100% and 100% | sign-off function run |
 | Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off function run |
 | Equivalence, RTL to netlist and netlist to netlist; gate simulation; structure; crossings | pass | pass on the global-route database of run 010 | 010 |
-| Static IR drop | 3% per rail (1.5% for the block) | not yet measured on the routed database | |
+| Static IR drop, the flow's own analysis at SS | 3% per rail (1.5% for the block) | 1.08% on VDD, 1.42% on VSS | 010 |
 
 The function figures come from `signoff run signoff/mdu.toml --only
 lock,design,bench,coverage,mutants` on the frozen RTL and bench, which gave
