@@ -23,7 +23,8 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 007   40-sink leaves (trial)    clock tree  -134.6     -8.56      -20.0     --         --     51,395          --
 008   hold guard                global rt.  -72.5      -19.9      -58.6     0          --     50,726          --
 009   port-capture branches     global rt.  -75.1      -21.1      -23.4     0          --     50,848          --
-010   route capacity by layer   routing     -57.9      -4.89      -17.7     0          0      --              --
+010   route capacity by layer   routing     -57.9      -4.89      -17.7     0          0      50,954          --
+011   sign-off of run 010       sign-off    -49.3      -2.14      -18.0     0          0      50,954          7,864
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use

@@ -11,11 +11,11 @@ times in the SoC.
 
 ![Routed layout before fill, run 010](runs/010-layout.png)
 
-**The design is not signed off.** The layout is routed with no
-violation (run 010) and the flow now reaches the GDS, but setup at SS still
-misses on the load queue's allocation path (-57.9 ps at global route), and a
-full `make signoff` on the routed database had not finished when this was
-written. The RTL is frozen.
+**The design is not signed off.** The layout is routed with no violation and
+streamed to GDS (run 010), and `signoff run` on it found every check passing
+but slack (setup -49.3 ps at SS, hold -18.0 ps at FF), clock-pin slew and
+port buffering, each on the pending list (run 011). The ECO stage that is to
+repair them has not yet run. The RTL is frozen.
 
 ## Targets and results
 
@@ -28,38 +28,58 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 | Hold at FF after global route | 0 ps | -17.7 ps (TNS -0.07 ns) | 010 |
 | Routing overflow at global route | none | none (31.4% used) | 010 |
 | Detailed-route violations | none | none | 010 |
-| Core clock, setup at SS after routing, the flow's own extraction | 0 ps | -49.3 ps (TNS -2.13 ns) | 010 |
-| Hold at FF after routing, the flow's own extraction | 0 ps | -19.1 ps (TNS -0.07 ns) | 010 |
+| Core clock, setup at SS, sign-off | 0 ps | -49.3 ps, 132 of 15,821 endpoints (TNS -2.14 ns) | 011 |
+| Hold at FF, sign-off | 0 ps | -18.0 ps, 9 endpoints (TNS -0.07 ns) | 011 |
+| Clock-pin slew at TT, sign-off | 60 ps | 93.2 ps on 61 of 7,708 pins | 011 |
+| Slew at SS and port buffers, sign-off | 320 ps, a buffer at each port | 121 pins over (worst 416 ps), 157 ports unbuffered | 011 |
+| Skew of the port registers against the mean clock arrival, sign-off | 5% or 30 ps | met | 011 |
+| DRC, LVS, routing, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass | 011 |
+| Power at the workload (TT) | reported | 37.72 mW | 011 |
 | Placed cells | about 50,000 | 43,583 before the clock tree, 50,198 after it, 50,954 routed (ENTRIES = 30) | 005, 009, 010 |
 | Outline | 1.6:1, wide side horizontal | 189.648 x 118.530 um, 1.6000 | 005 |
 | Utilization at floorplan | 46% | 45.91% (46.30% with taps) | 005 |
 | Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 005 |
 | SRAM macros | 8 | 8 (2,849 um2) | 005 |
-| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree and routing | 010 |
+| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing and finish | 010 |
 | Load results per cycle | 2.0 | 2.000000 | bench workload |
 | Drains per cycle | 1.0 | 1.000000 | bench workload |
-| Coverage, lines and branches | 90% | 100% and 100% | sign-off function run |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off function run |
-| Equivalence, RTL to netlist and netlist to netlist; gate simulation; structure; crossings | pass | pass on the global-route database of run 010 | 010 |
-| Static IR drop, the flow's own analysis at SS | 3% per rail (1.5% for the block) | 1.08% on VDD, 1.42% on VSS | 010 |
+| Coverage, lines and branches | 90% | 100% and 100% | 011 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 011 |
+| Static IR drop | 3% per rail (1.5% for the block) | passed at sign-off; 1.08% on VDD and 1.42% on VSS in the flow's own analysis at SS | 011, 010 |
 
-The function figures come from `signoff run signoff/mdu.toml --only
-lock,design,bench,coverage,mutants` on the frozen RTL and bench, which gave
-SIGNOFF PARTIAL with every run check passing. The one surviving mutant
+The sign-off figures (run 011) come from `make signoff ECO=0
+SIGNOFF_FLAGS=--record` on the routed database of run 010. The one surviving mutant
 (`rtl/mdu_load_queue.sv:163`, allocation of the highest free entry with no
 load at `ld1_`) changes no output by our reading, because the entry's clock is
 gated off in that case, but the command's proof of it did not finish, so it
-stands as a survivor. The logic figures of run 010 come from `signoff run
---only gatesim,equiv,rtl,structure,crossings` on the global-route database
-with the finish stage's net renaming applied.
+stands as a survivor.
 
 ## Status
 
-The layout is routed with no
-violation (run 010) and the flow now reaches the GDS, but setup at SS still
-misses on the load queue's allocation path (-57.9 ps at global route), and a
-full `make signoff` on the routed database had not finished when this was
-written. The RTL is frozen.LIST
+Closed: the specification and its review table, the protocol model, the
+frozen RTL at full size, the testbench with its reference model, the
+constraints of both modes, synthesis, floorplan, power grid, scan, placement,
+the clock tree, routing, GDS, and every sign-off check but three. Open, each
+in `signoff/pending` with its figure:
+
+- setup at SS, worst on the load check's partial-result path and on the load
+  queue's allocation path (commit age compare, prefix OR over 30 entries,
+  66-bit select), and hold at FF on nine port-capture registers (run 011);
+- clock-pin slew at gated store address entries, slew at SS on 121 pins, and
+  157 input ports with no buffer (run 011);
+- the load queue's position, in the middle band rather than against the south
+  edge (run 005);
+- the ECO stage (`make eco`), written for these misses, has not yet run on a
+  routed database, so the signed-off database was finished with `ECO=0`;
+- the hand-off views (`make views`) have not been built.
+
+The project's own checks stand in where the command measures nothing: the
+floorplan and scan check (`make check-floorplan`), the scan shift simulation
+(`make scan-sim`), the four-state reset simulation (`make xcheck`) and the
+SLVT report after each stage. `make signoff` runs them on the final database
+after the sign-off command. Icarus cannot compile nine lines of the RTL (a
+part-select after a variable index into a packed array), so the reset
+simulation runs on the RTL as Yosys elaborates it, and says so.
 
 ## RTL freeze
 
