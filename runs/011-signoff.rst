@@ -42,9 +42,20 @@ kit has no LVS deck), corners, parasitics, sdc, constrained, exceptions and
 goals. Antenna, frozen, rebuilt, levels and faults were not applicable. The
 command wrote 21 figures to ``runs/signoff.csv``.
 
-The project's own checks on the final database: the floorplan and scan check
-passed every item but the listed load queue position, and the SLVT report
-counted no SLVT instance.
+The project's own checks, run by ``make signoff`` on the final database, all
+passed, the floorplan item of the load queue's position aside, which is on
+the pending list::
+
+    scan_shift_sim: PASS, 7708 flops in 8 chains passed 0 and 1, every scan_out matched after its chain length, 3247 shift cycles
+    reset_xcheck: PASS, every control output known from cycle 8 after each of both, core, fabric resets, on the RTL as elaborated by Yosys
+    SLVT after synth: SLVT instances: 0, PASS
+    SLVT after cts: SLVT instances: 0, PASS
+    SLVT after route: SLVT instances: 0, PASS
+    SLVT after final: SLVT instances: 0, PASS
+    check_floorplan: no item failed
+
+``make signoff`` itself ended with an error, because the command's verdict in
+that first pass was FAIL on the three stale rows.
 
 3 Diagnosis
 ===========
