@@ -22,8 +22,12 @@ of 1.08% on VDD and 1.42% on VSS at SS.
 
 The sign-off command ran every check in 16 minutes. Its verdict was SIGNOFF
 FAIL only because the pending list still held rows for drc, lvs and goals,
-which passed. With those rows removed the command was run again. The checks
-that did not pass are listed below, from the command's own lines::
+which passed. With those rows removed, ``signoff run signoff/mdu.toml
+--record`` was run again on the same database and ended::
+
+    SIGNOFF OPEN mdu (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The checks that did not pass are listed below, from the command's own lines::
 
     OPEN  slack        29 of 36 items passed
       fail setup/func/SS: -0.049254 ns (at least 0), below_tail[22]$_SDFF_PN0_/QN to fwd0_partial$_DFF_P_/D; 132 of 15821 endpoints miss, by 2.143 ns in all

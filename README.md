@@ -12,8 +12,8 @@ times in the SoC.
 ![Routed layout before fill, run 010](runs/010-layout.png)
 
 **The design is not signed off.** The layout is routed with no violation and
-streamed to GDS (run 010), and `signoff run` on it found every check passing
-but slack (setup -49.3 ps at SS, hold -18.0 ps at FF), clock-pin slew and
+streamed to GDS (run 010), and `signoff run` on it gave SIGNOFF OPEN, with
+every check passing but slack (setup -49.3 ps at SS, hold -18.0 ps at FF), clock-pin slew and
 port buffering, each on the pending list (run 011). The ECO stage that is to
 repair them has not yet run. The RTL is frozen.
 
