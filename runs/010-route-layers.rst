@@ -85,5 +85,5 @@ Keeping capacity back low in global routing moved long nets to M5 and M6,
 which cut the first pass's violations by a third and shortened the long
 paths. Two passes held most of the time on a few tiles, where a single
 thread worked alone for over ten minutes. The ECO stage was not run on this
-database, because the session's time went to detailed routing. The final
+database, because the time went to detailed routing. The final
 database is finished from the routed one as it stands (``make signoff ECO=0``).
