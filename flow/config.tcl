@@ -112,6 +112,18 @@ set ::wns_target_ps          -62
 # Setup repair aims a little past zero to leave room for the clock tree
 set ::place_setup_margin_ps  20
 
+# Every input port but the clocks drives one buffer beside its pin, as the
+# electrical check of sign-off asks. The net from the pin to that buffer is
+# then held dont_touch, so that no later repair hangs logic on it or takes
+# the buffer away. LVT, because the ports feed the 610 ps cycle-1 compares.
+set ::port_buffer_cell       BUFx4_ASAP7_75t_L
+
+# repair_design works to these margins below the Liberty and SDC limits,
+# since slews grow from placement estimates to routed parasitics: run 011
+# had 121 pins over the 320 ps limit after routing, up to 416 ps.
+set ::repair_slew_margin_pct 20
+set ::repair_cap_margin_pct  10
+
 # ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------

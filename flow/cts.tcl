@@ -202,6 +202,8 @@ report_checks -path_delay min -scenes $::corner_fast -group_path_count 5 \
     -format full_clock_expanded -digits 1 > $reports_dir/cts_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports_dir/cts_electrical.txt
+source flow/port_buffers.tcl
+report_port_buffers $reports_dir/cts_port_buffers.txt
 
 set summary [open $reports_dir/cts.txt w]
 puts $summary [format "%-28s %12.1f" wns_setup_ss_ps [sta::worst_slack -scene $::corner_slow -max]]

@@ -57,15 +57,16 @@ write_eco_summary $reports_dir/eco_before.txt
 # Net signatures
 # ----------------------------------------------------------------------------
 
-# A net whose pins change or move loses its wires and is routed again.
-# Every other net keeps its detailed route.
+# A net whose pins change, move or are resized loses its wires and is
+# routed again, since a resized cell's pins have other shapes. Every other
+# net keeps its detailed route.
 proc net_signatures {block} {
     set signatures [dict create]
     foreach net [$block getNets] {
         set pins {}
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]"
+            lappend pins "[$inst getName]/[[$iterm getMTerm] getName]@[join [$inst getLocation] ,]/[$inst getOrient]/[[$inst getMaster] getName]"
         }
         dict set signatures [$net getName] [lsort $pins]
     }
@@ -86,6 +87,10 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Slew and capacitance first, on the extracted parasitics. Run 011 had 121
+# pins over the slew limit after routing, which the estimates had hidden.
+repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
 
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup \
@@ -141,9 +146,22 @@ global_route -end_incremental \
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
-detailed_route \
-    -output_drc $reports_dir/eco_drc.rpt \
-    -verbose 1
+# The router can stop early with DRT-1231 (a pin without an access point)
+# on nets that the repair never touched. It then runs once more with every
+# signal net's wires destroyed and the global route kept as its guide.
+if {[catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]} {
+    puts "eco.tcl: detailed route stopped ($message), routing every signal net again"
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+}
 
 set violations [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {

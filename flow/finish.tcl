@@ -26,9 +26,10 @@ set block [ord::get_db_block]
 # Net names
 # ----------------------------------------------------------------------------
 
-# insert_buffer gives a new buffer and its net the same number, so a buffer
-# named port_branch15288 drives the net port_branch15288. Verilog keeps
-# instances and nets in one name space, so such nets are renamed.
+# Verilog keeps instances and nets in one name space, so a net that shares
+# an instance's name is renamed. The flow's own insert_buffer calls give
+# their nets names apart from their buffers', so the count should be zero;
+# an earlier flow named port branch nets like their buffers (run 011).
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
@@ -149,6 +150,8 @@ report_checks -path_delay min -scenes $::corner_fast -group_path_count 5 \
     -format full_clock_expanded -digits 1 > $reports_dir/final_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports_dir/final_electrical.txt
+source flow/port_buffers.tcl
+report_port_buffers $reports_dir/final_port_buffers.txt
 
 set summary [open $reports_dir/final.txt w]
 puts $summary [format "%-28s %12.1f" wns_setup_ss_ps [sta::worst_slack -scene $::corner_slow -max]]

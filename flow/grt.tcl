@@ -59,7 +59,7 @@ puts "grt.tcl: before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
 reroute_changed design
 
 estimate_parasitics -global_routing

@@ -17,6 +17,12 @@ proc net_setup_slack {driver} {
     return $slack
 }
 
+# A net that is already dont_touch, such as a port buffer's input net, stays
+# so: the guard neither marks nor releases it.
+proc net_held {net} {
+    return [[sta::sta_to_db_net $net] isDoNotTouch]
+}
+
 # Returns the nets it marked, for release_hold_guard
 proc set_hold_guard {guard_ps report} {
     set marked {}
@@ -26,6 +32,9 @@ proc set_hold_guard {guard_ps report} {
         if {[llength $drivers] != 1} {
             continue
         }
+        if {[net_held $net]} {
+            continue
+        }
         if {[net_setup_slack $drivers] < $guard_ps} {
             lappend marked $net
         }
@@ -33,7 +42,7 @@ proc set_hold_guard {guard_ps report} {
     # Nets driven by input ports
     foreach port [get_ports -quiet -filter "direction == input"] {
         set net [get_nets -quiet [get_full_name $port]]
-        if {$net eq ""} {
+        if {$net eq "" || [net_held $net]} {
             continue
         }
         if {[net_setup_slack $port] < $guard_ps} {
@@ -115,7 +124,7 @@ proc split_port_captures {guard_ps report} {
                 -load_pins   $captures \
                 -location    [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
                 -buffer_name port_branch \
-                -net_name    port_branch
+                -net_name    port_branch_net
             puts $out [format "%-40s %4d registers" [get_full_name $net] $count]
             incr branches
             incr moved $count

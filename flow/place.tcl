@@ -120,11 +120,19 @@ puts "place.tcl: [llength $flush_registers] flush registers moved under the flus
 source flow/scan_stitch.tcl
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# After the stitch, so that the scan_in ports get theirs too
+source flow/port_buffers.tcl
+buffer_input_ports $::port_buffer_cell
+
+# ----------------------------------------------------------------------------
 # Repair and legalization
 # ----------------------------------------------------------------------------
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
 
 set_placement_padding -global -left $::place_pad_sites -right $::place_pad_sites
 detailed_placement
@@ -201,6 +209,7 @@ report_wns
 report_tns
 report_check_types -max_slew -max_capacitance -max_fanout -violators \
     > $reports_dir/place_electrical.txt
+report_port_buffers $reports_dir/place_port_buffers.txt
 set summary [open $reports_dir/place.txt r]
 puts [read $summary]
 close $summary
