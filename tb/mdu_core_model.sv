@@ -123,6 +123,16 @@ class mdu_core_model;
         return 8'(((1 << size) - 1) << offset);
     endfunction
 
+    // The core leaves the access's byte offset in addr[2:0]
+    function logic [2:0] first_byte(logic [7:0] mask);
+        for (int b = 0; b < 8; b++) begin
+            if (mask[b]) begin
+                return 3'(b);
+            end
+        end
+        return 3'd0;
+    endfunction
+
     function int find_uid(int uid);
         foreach (ops[i]) begin
             if (ops[i].uid == uid) begin
@@ -336,9 +346,10 @@ class mdu_core_model;
             end
         end
 
-        // dispatch
+        // Dispatch waits out the squash cycle and the next, because new ages
+        // restart at the squash age.
         group = $urandom() % 3;
-        if (!allow_dispatch || (ops.size() > 40)) begin
+        if (!allow_dispatch || (ops.size() > 40) || (cycle - last_squash_cycle <= 1)) begin
             group = 0;
         end
         for (int slot = 0; slot < group; slot++) begin
@@ -351,6 +362,7 @@ class mdu_core_model;
             op.bypass         = !op.is_store && (($urandom() % 100) < bypass_percent);
             op.addr           = {lines[$urandom() % 12], 3'b000};
             op.mask           = random_mask();
+            op.addr[2:0]      = first_byte(op.mask);
             op.pc             = op.is_store ? store_pcs[$urandom() % 6] : load_pcs[$urandom() % 10];
             op.data           = {$urandom(), $urandom()};
             op.dispatch_cycle = cycle;

@@ -20,6 +20,9 @@ class mdu_reference_model;
     bit rst_n_prev2;
     bit rst_n_prev3;
 
+    // Core rules broken so far, for the bad-input runs
+    string rules_broken [$];
+
     // ------------------------------------------------------------------------
     // Buffers as seen from the ports
     // ------------------------------------------------------------------------
@@ -132,6 +135,7 @@ class mdu_reference_model;
 
     function void rule(string what);
         errors++;
+        rules_broken.push_back($sformatf("cycle %0d: %s", cycle, what));
         if (errors <= message_limit) begin
             $display("BENCH FAIL cycle %0d bench rule: %s", cycle, what);
         end
@@ -327,8 +331,8 @@ class mdu_reference_model;
                 if (!head.committed || (head.commit_end > cycle - 1)) begin
                     fail("drn_valid", $sformatf("head store (age %0d) not committed", head.age), 0, 1);
                 end else begin
-                    if (out.drn_addr[39:3] !== head.addr[39:3]) begin
-                        fail("drn_addr", "head store address", head.addr, out.drn_addr);
+                    if (out.drn_addr !== {head.addr[39:3], 3'b000}) begin
+                        fail("drn_addr", "head store doubleword", {head.addr[39:3], 3'b000}, out.drn_addr);
                     end
                     if (out.drn_mask !== head.mask) begin
                         fail("drn_mask", "head store mask", head.mask, out.drn_mask);
@@ -534,6 +538,11 @@ class mdu_reference_model;
                 end
                 if (in.sd.valid && age_at_or_younger(in.sd.age, shadow_age[k])) begin
                     rule($sformatf("store data age %0d in the shadow of squash %0d", in.sd.age, shadow_age[k]));
+                end
+                for (int i = 0; i < 2; i++) begin
+                    if (in.disp.valid[i] && age_at_or_younger(in.disp.age[i], shadow_age[k])) begin
+                        rule($sformatf("dispatch age %0d in the shadow of squash %0d", in.disp.age[i], shadow_age[k]));
+                    end
                 end
             end
         end
