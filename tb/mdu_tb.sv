@@ -31,6 +31,13 @@ module mdu_tb;
         forever #(hclk_period / 2.0) hclk = ~hclk;
     end
 
+    // Last rising hclk edge
+    real hclk_rise_time = 0.0;
+
+    always @(posedge hclk) begin
+        hclk_rise_time = $realtime;
+    end
+
     // ========================================================================
     // Core-side ports
     // ========================================================================
@@ -228,22 +235,32 @@ module mdu_tb;
     // Staging tasks
     // ========================================================================
 
-    function automatic void put_load(int port, logic [39:3] line, logic [7:0] mask, logic [7:0] age,
-                                     logic [11:0] pc, bit bypass);
+    // Byte address, with the access's offset left in addr[2:0]
+    function automatic void put_load_at(int port, logic [39:0] addr, logic [7:0] mask, logic [7:0] age,
+                                        logic [11:0] pc, bit bypass);
         stage.ld[port].valid  = 1'b1;
-        stage.ld[port].addr   = {line, 3'b000};
+        stage.ld[port].addr   = addr;
         stage.ld[port].mask   = mask;
         stage.ld[port].age    = age;
         stage.ld[port].pc     = pc;
         stage.ld[port].bypass = bypass;
     endfunction
 
-    function automatic void put_store(logic [39:3] line, logic [7:0] mask, logic [7:0] age, logic [11:0] pc);
+    function automatic void put_load(int port, logic [39:3] line, logic [7:0] mask, logic [7:0] age,
+                                     logic [11:0] pc, bit bypass);
+        put_load_at(port, {line, 3'b000}, mask, age, pc, bypass);
+    endfunction
+
+    function automatic void put_store_at(logic [39:0] addr, logic [7:0] mask, logic [7:0] age, logic [11:0] pc);
         stage.st.valid = 1'b1;
-        stage.st.addr  = {line, 3'b000};
+        stage.st.addr  = addr;
         stage.st.mask  = mask;
         stage.st.age   = age;
         stage.st.pc    = pc;
+    endfunction
+
+    function automatic void put_store(logic [39:3] line, logic [7:0] mask, logic [7:0] age, logic [11:0] pc);
+        put_store_at({line, 3'b000}, mask, age, pc);
     endfunction
 
     function automatic void put_data(logic [7:0] age, logic [63:0] data);
@@ -884,7 +901,7 @@ module mdu_tb;
     endtask
 
     // ========================================================================
-    // Forwarding cases: R2, R5, R1
+    // Forwarding cases: R2, R5, R1, D1, D3
     // ========================================================================
 
     task automatic run_forward();
@@ -1003,10 +1020,215 @@ module mdu_tb;
         if (drains != 1) begin
             bench_fail($sformatf("R1: %0d drains of the held store, expected 1", drains));
         end
+
+        address_low_bits();
+        late_store_data();
+    endtask
+
+    // Drains of the next cycles, as address, mask and data
+    task automatic collect_drains(int cycles, ref logic [111:0] drained [$]);
+        for (int i = 0; i < cycles; i++) begin
+            tick();
+            if (seen.drn_valid && drive.drn_ready) begin
+                drained.push_back({seen.drn_addr, seen.drn_mask, seen.drn_data});
+            end
+        end
+    endtask
+
+    function automatic void expect_drains(logic [111:0] drained [$], logic [111:0] expected [$], string what);
+        if (drained.size() != expected.size()) begin
+            bench_fail($sformatf("%s: %0d drains, expected %0d", what, drained.size(), expected.size()));
+        end
+        for (int i = 0; (i < drained.size()) && (i < expected.size()); i++) begin
+            if (drained[i] !== expected[i]) begin
+                bench_fail($sformatf("%s: drain %0d addr %h mask %h data %h, expected %h %h %h", what, i,
+                                     drained[i][111:72], drained[i][71:64], drained[i][63:0],
+                                     expected[i][111:72], expected[i][71:64], expected[i][63:0]));
+            end
+        end
+    endfunction
+
+    // D1: byte offsets in addr[2:0]. The MDU compares addr[39:3] only, and
+    // mask bit i is byte i of the doubleword whatever the offset.
+    task automatic address_low_bits();
+        logic [63:0]  data [5];
+        logic [111:0] drained [$];
+        logic [111:0] expected [$];
+
+        data = '{64'h1817_1615_1413_1211, 64'h2827_2625_2423_2221, 64'h3837_3635_3433_3231,
+                 64'h4847_4645_4443_4241, 64'h5857_5655_5453_5251};
+        drn_ready_level = 1'b1;
+        core_reset();
+        dispatch_stores(8'd10, 5, 12'h161);
+
+        // store at 0x1000, then younger loads at 0x1003 and 0x1005
+        put_store_at(40'h00_0000_1000, 8'hFF, 8'd10, 12'h161);
+        put_data(8'd10, data[0]);
+        tick();
+        put_load_at(0, 40'h00_0000_1003, 8'h08, 8'd20, 12'h261, 1'b1);
+        put_load_at(1, 40'h00_0000_1005, 8'h20, 8'd21, 12'h262, 1'b0);
+        tick(3);
+        expect_result(0, 1, 1, 0, byte_lanes(data[0], 8'h08), "D1 load at 0x1003 behind the store at 0x1000");
+        expect_result(1, 1, 1, 0, byte_lanes(data[0], 8'h20), "D1 load at 0x1005 behind the store at 0x1000");
+
+        // store at st_ and a younger load at 0x3006 in one cycle
+        put_store_at(40'h00_0000_3000, 8'hFF, 8'd11, 12'h161);
+        put_data(8'd11, data[1]);
+        put_load_at(0, 40'h00_0000_3006, 8'h40, 8'd22, 12'h263, 1'b1);
+        tick(3);
+        expect_result(0, 1, 1, 0, byte_lanes(data[1], 8'h40), "D1 load at 0x3006 beside its store at st_");
+        expect_flush(0, 0, "D1 load at 0x3006 beside its store at st_");
+
+        // load at 0x2003 in the queue, then the older store at 0x2000
+        put_load_at(0, 40'h00_0000_2003, 8'h08, 8'd30, 12'h264, 1'b1);
+        tick();
+        put_store_at(40'h00_0000_2000, 8'hFF, 8'd12, 12'h161);
+        put_data(8'd12, data[2]);
+        tick(3);
+        expect_flush(1, 8'd30, "D1 store at 0x2000 over the queued load at 0x2003");
+        put_load_at(0, 40'h00_0000_2003, 8'h08, 8'd30, 12'h264, 1'b1);
+        tick(3);
+        expect_result(0, 1, 1, 0, byte_lanes(data[2], 8'h08), "D1 load at 0x2003 issued again");
+
+        // load at 0x2800 in the queue, then the older store of bytes 4 to 7 at 0x2804
+        put_load_at(1, 40'h00_0000_2800, 8'hFF, 8'd40, 12'h265, 1'b1);
+        tick();
+        put_store_at(40'h00_0000_2804, 8'hF0, 8'd13, 12'h161);
+        put_data(8'd13, data[3]);
+        tick(3);
+        expect_flush(1, 8'd40, "D1 store at 0x2804 over the queued load at 0x2800");
+        put_load_at(1, 40'h00_0000_2800, 8'hFF, 8'd40, 12'h265, 1'b1);
+        tick(3);
+        expect_result(1, 1, 0, 1, byte_lanes(data[3], 8'hF0), "D1 load at 0x2800 over the store at 0x2804");
+
+        // store of bytes 0 to 3 at 0x4000 beside loads of bytes 4 to 7 at 0x4004
+        put_load_at(0, 40'h00_0000_4004, 8'hF0, 8'd50, 12'h266, 1'b1);
+        tick();
+        put_store_at(40'h00_0000_4000, 8'h0F, 8'd14, 12'h161);
+        put_data(8'd14, data[4]);
+        tick();
+        put_load_at(0, 40'h00_0000_4004, 8'hF0, 8'd51, 12'h267, 1'b1);
+        put_load_at(1, 40'h00_0000_4002, 8'h04, 8'd52, 12'h268, 1'b0);
+        tick(2);
+        expect_flush(0, 0, "D1 store at 0x4000 beside the queued load at 0x4004");
+        tick();
+        expect_result(0, 1, 0, 0, 64'h0, "D1 load at 0x4004 beside the store at 0x4000");
+        expect_result(1, 1, 1, 0, byte_lanes(data[4], 8'h04), "D1 load at 0x4002 behind the store at 0x4000");
+
+        // drains name doublewords; the partial load then takes cache data
+        put_commit(8'd14);
+        collect_drains(16, drained);
+        expected = '{{40'h00_0000_1000, 8'hFF, data[0]}, {40'h00_0000_3000, 8'hFF, data[1]},
+                     {40'h00_0000_2000, 8'hFF, data[2]}, {40'h00_0000_2800, 8'hF0, data[3]},
+                     {40'h00_0000_4000, 8'h0F, data[4]}};
+        expect_drains(drained, expected, "D1 drains");
+        put_load_at(1, 40'h00_0000_2800, 8'hFF, 8'd40, 12'h265, 1'b1);
+        tick(3);
+        expect_result(1, 1, 0, 0, 64'h0, "D1 load at 0x2800 after the store at 0x2804 drained");
+        put_commit(8'd52);
+        tick(8);
+    endtask
+
+    // D3: store data ten cycles after the address, and the commit in the next
+    // cycle. Every entry first holds the data of a drained store, so stale
+    // data at drn_ would show.
+    task automatic late_store_data();
+        logic [39:3]  line;
+        logic [7:0]   base;
+        logic [63:0]  late;
+        logic [63:0]  held;
+        logic [111:0] drained [$];
+        logic [111:0] expected [$];
+
+        line = 37'h01_0000_0200;
+        late = 64'h3D3D_0000_5A5A_0001;
+        held = 64'h3D3D_0000_5A5A_0002;
+        drn_ready_level = 1'b1;
+        core_reset();
+
+        // every entry used once
+        dispatch_stores(8'd10, ENTRIES, 12'h171);
+        for (int i = 0; i < ENTRIES; i++) begin
+            wait_store_ready();
+            put_store(line + 37'(i), 8'hFF, 8'(10 + i), 12'h171);
+            put_data(8'(10 + i), {8'hEE, 56'(i)});
+            if (i >= 3) begin
+                put_commit(8'(10 + i - 3));
+            end
+            tick();
+        end
+        tick(3);
+        put_commit(8'(10 + ENTRIES - 1));
+        tick(12);
+        if (model.sab_count() != 0) begin
+            bench_fail($sformatf("D3 setup: %0d stores left", model.sab_count()));
+        end
+
+        // address in cycle 0, data in cycle 10, commit in cycle 11
+        base = 8'(10 + ENTRIES);
+        dispatch_stores(base, 1, 12'h175);
+        put_store(line + 37'd64, 8'hFF, base, 12'h175);
+        tick();
+        for (int c = 1; c <= 24; c++) begin
+            if (c == 5) begin
+                put_load(0, line + 37'd64, 8'h0F, base + 8'd5, 12'h276, 1'b1);
+            end
+            if (c == 10) begin
+                put_data(base, late);
+                put_load(1, line + 37'd64, 8'hFF, base + 8'd6, 12'h277, 1'b0);
+            end
+            if (c == 11) begin
+                put_commit(base);
+            end
+            tick();
+            if (c == 7) begin
+                expect_result(0, 1, 0, 1, 64'h0, "D3 load before the store data");
+            end
+            if (c == 12) begin
+                expect_result(1, 1, 1, 0, late, "D3 load in the cycle of the store data");
+            end
+            if (seen.drn_valid && drive.drn_ready) begin
+                drained.push_back({seen.drn_addr, seen.drn_mask, seen.drn_data});
+            end
+        end
+        expected = '{{line + 37'd64, 3'b000, 8'hFF, late}};
+        expect_drains(drained, expected, "D3 store with late data");
+        put_commit(base + 8'd6);
+        tick();
+
+        // the same behind an older committed store held at drn_
+        dispatch_stores(base + 8'd7, 2, 12'h179);
+        drn_ready_level = 1'b0;
+        put_store(line + 37'd65, 8'hFF, base + 8'd7, 12'h179);
+        put_data(base + 8'd7, held);
+        tick();
+        put_store(line + 37'd66, 8'h3C, base + 8'd8, 12'h179);
+        tick();
+        drained.delete();
+        for (int c = 1; c <= 30; c++) begin
+            if (c == 3) begin
+                put_commit(base + 8'd7);
+            end
+            if (c == 10) begin
+                put_data(base + 8'd8, ~late);
+            end
+            if (c == 11) begin
+                put_commit(base + 8'd8);
+            end
+            if (c == 14) begin
+                drn_ready_level = 1'b1;
+            end
+            tick();
+            if (seen.drn_valid && drive.drn_ready) begin
+                drained.push_back({seen.drn_addr, seen.drn_mask, seen.drn_data});
+            end
+        end
+        expected = '{{line + 37'd65, 3'b000, 8'hFF, held}, {line + 37'd66, 3'b000, 8'h3C, ~late}};
+        expect_drains(drained, expected, "D3 store with late data behind a held store");
     endtask
 
     // ========================================================================
-    // Flush cases: R4, R3
+    // Flush cases: R4, R3, D2, D4
     // ========================================================================
 
     task automatic r4_case(int squash_cycle, logic [7:0] squash_age, bit second_load, bit expect_valid,
@@ -1228,6 +1450,8 @@ module mdu_tb;
 
         // credits reused in the cycle after a partial result and a commit
         credit_edges();
+        partial_replays();
+        squash_reuse();
 
         // every pair of lower distance digits under one upper digit
         for (int low = 0; low < 15; low++) begin
@@ -1460,6 +1684,159 @@ module mdu_tb;
         expect_flush(1, base + 8'd35, "load written with the credit of a partial");
         put_commit(base + 8'd37);
         tick(12);
+    endtask
+
+    // D2: a byte store held back from commit by an older load, and a
+    // doubleword load of its line replayed on partial every 8 cycles, more
+    // often than the queue has entries. Each replay takes a credit and gives
+    // it back with its result.
+    task automatic partial_replays();
+        logic [39:3] line;
+        logic [7:0]  base;
+        logic [7:0]  youngest;
+        logic [63:0] data;
+        int          credits;
+        int          most;
+        int          fills;
+        int          guard;
+
+        line  = 37'h1F_0000_0900;
+        base  = fresh_age();
+        data  = 64'hD2D2_D2D2_D2D2_D2A5;
+        fills = ENTRIES - 2;
+        put_dispatch(0, 1'b1, 12'h1E1, base + 8'd1);
+        put_dispatch(1, 1'b1, 12'h1E5, base + 8'd5);
+        tick();
+        put_dispatch(0, 1'b1, 12'h1E9, base + 8'd6);
+        tick(3);
+
+        // the oldest load, which holds commit back
+        put_load(0, line + 37'd1, 8'hFF, base, 12'h2E1, 1'b0);
+        credits = 1;
+        tick();
+        put_store(line, 8'h01, base + 8'd1, 12'h1E1);
+        put_data(base + 8'd1, data);
+        tick();
+
+        most = 0;
+        for (int r = 1; r <= 40; r++) begin
+            put_load(0, line, 8'hFF, base + 8'd10, 12'h2E5, 1'b1);
+            credits++;
+            tick();
+            most = (model.lq_count() > most) ? model.lq_count() : most;
+            tick(2);
+            expect_result(0, 1, 0, 1, byte_lanes(data, 8'h01), $sformatf("D2 replay %0d", r));
+            credits--;
+            tick(5);
+            if (model.lq_count() != credits) begin
+                bench_fail($sformatf("D2 replay %0d: load queue holds %0d loads, %0d credits in use", r,
+                                     model.lq_count(), credits));
+            end
+        end
+        if ((most != 2) || (model.sab_count() != 1)) begin
+            bench_fail($sformatf("D2: up to %0d loads queued over 40 replays, %0d stores buffered, expected 2 and 1",
+                                 most, model.sab_count()));
+        end
+
+        // an older store of the line finds no entry of the replayed load
+        put_store(line, 8'h02, base + 8'd5, 12'h1E5);
+        put_data(base + 8'd5, 64'h0);
+        tick(3);
+        expect_flush(0, 0, "D2 store over the line of the replayed load");
+
+        // every credit but the one kept for the replayed load
+        for (int i = 0; i < fills; i += 2) begin
+            put_load(0, line + 37'(16 + i), 8'hFF, base + 8'(11 + i), 12'h2E9, 1'b1);
+            credits++;
+            if (i + 1 < fills) begin
+                put_load(1, line + 37'(17 + i), 8'hFF, base + 8'(12 + i), 12'h2ED, 1'b1);
+                credits++;
+            end
+            tick();
+        end
+        youngest = base + 8'(10 + fills);
+        tick();
+        if ((credits != ENTRIES - 1) || (model.lq_count() != credits)) begin
+            bench_fail($sformatf("D2: load queue holds %0d loads, %0d credits in use, expected %0d",
+                                 model.lq_count(), credits, ENTRIES - 1));
+        end
+        put_store(line + 37'(15 + fills), 8'hFF, base + 8'd6, 12'h1E9);
+        put_data(base + 8'd6, 64'hF1F1_F1F1_F1F1_F1F1);
+        tick(3);
+        expect_flush(1, youngest, "D2 store over the youngest load of the filled queue");
+        put_load(1, line + 37'(15 + fills), 8'hFF, youngest, 12'h2ED, 1'b1);
+        tick(3);
+        expect_result(1, 1, 1, 0, 64'hF1F1_F1F1_F1F1_F1F1, "D2 flushed load issued again");
+
+        // the load and the three stores commit and drain; the replay then
+        // takes cache data
+        put_commit(base + 8'd9);
+        tick();
+        guard = 0;
+        while ((model.sab_count() != 0) && (guard < 40)) begin
+            tick();
+            guard++;
+        end
+        if (model.sab_count() != 0) begin
+            bench_fail($sformatf("D2: %0d stores left after commit", model.sab_count()));
+        end
+        put_load(0, line, 8'hFF, base + 8'd10, 12'h2E5, 1'b1);
+        tick(3);
+        expect_result(0, 1, 0, 0, 64'h0, "D2 replay after the store drained");
+        put_commit(youngest);
+        tick(4);
+        if (model.lq_count() != 0) begin
+            bench_fail($sformatf("D2: load queue holds %0d loads after the last commit", model.lq_count()));
+        end
+    endtask
+
+    // D4: a squash of b + 1 in cycle c, then the new path with the squashed
+    // ages from c + 2. The old-path store b + 1 must never drain.
+    task automatic squash_reuse();
+        logic [39:3]  line;
+        logic [7:0]   base;
+        logic [111:0] drained [$];
+        logic [111:0] expected [$];
+
+        line = 37'h1F_0000_0C00;
+        base = fresh_age();
+        dispatch_stores(base, 3, 12'h1F1);
+        put_store(line, 8'hFF, base, 12'h1F1);
+        put_data(base, 64'hA0A0_A0A0_A0A0_A0A0);
+        tick();
+        put_store(line + 37'd1, 8'hFF, base + 8'd1, 12'h1F1);
+        put_data(base + 8'd1, 64'hB1B1_B1B1_B1B1_B1B1);
+        tick();
+        put_store(line + 37'd2, 8'h0F, base + 8'd2, 12'h1F1);
+        tick();
+
+        // cycles c and c + 1 carry nothing at or younger than b + 1
+        put_squash(base + 8'd1);
+        tick(2);
+
+        // c + 2: the new path dispatches store b + 1, and loads of the
+        // squashed stores' lines reuse b + 2 and b + 3
+        put_dispatch(0, 1'b1, 12'h1F5, base + 8'd1);
+        put_load(0, line + 37'd1, 8'hFF, base + 8'd2, 12'h2F5, 1'b0);
+        put_load(1, line + 37'd2, 8'h0F, base + 8'd3, 12'h2F6, 1'b1);
+        tick(3);
+        expect_result(0, 1, 0, 0, 64'h0, "D4 new-path load of the squashed store's line");
+        expect_result(1, 1, 0, 0, 64'h0, "D4 new-path load of the squashed store without data");
+
+        // c + 5: the new store b + 1 with its data
+        put_store(line + 37'd3, 8'hFF, base + 8'd1, 12'h1F5);
+        put_data(base + 8'd1, 64'hC2C2_C2C2_C2C2_C2C2);
+        tick();
+        put_load(0, line + 37'd3, 8'hFF, base + 8'd4, 12'h2F7, 1'b0);
+        put_load(1, line + 37'd1, 8'hFF, base + 8'd5, 12'h2F8, 1'b0);
+        tick(3);
+        expect_result(0, 1, 1, 0, 64'hC2C2_C2C2_C2C2_C2C2, "D4 load behind the new-path store");
+        expect_result(1, 1, 0, 0, 64'h0, "D4 load of the squashed store's line after the new store");
+        put_commit(base + 8'd5);
+        collect_drains(16, drained);
+        expected = '{{line, 3'b000, 8'hFF, 64'hA0A0_A0A0_A0A0_A0A0},
+                     {line + 37'd3, 3'b000, 8'hFF, 64'hC2C2_C2C2_C2C2_C2C2}};
+        expect_drains(drained, expected, "D4 drains after the new path commits");
     endtask
 
     // Store b flushes bypass load b + 10 at F. A squash of b + 5 in F - 1 (or
@@ -1944,7 +2321,7 @@ module mdu_tb;
     endtask
 
     // ========================================================================
-    // Control port: registers, errors, counters, R7
+    // Control port: registers, errors, counters, R7, D5
     // ========================================================================
 
     // Five results (two hits, one partial), one flush, two drains and a probe
@@ -2181,6 +2558,146 @@ module mdu_tb;
         fabric_reset_status();
         fabric_reset_status();
         bus_transfer_types();
+        short_resets();
+    endtask
+
+    real reset_fall_time;
+
+    // rst_n low for the given clk cycles, the low time placed between two
+    // rising hclk edges, in the first place that fits after skipping the
+    // given number. With registered set, the placement is that of the
+    // core's reset register, half a clk period after the port.
+    task automatic short_core_reset(int cycles, bit registered, int skip = 0);
+        real start;
+        real since_rise;
+        for (int tries = 0; tries < 64; tries++) begin
+            start      = $realtime + 0.75 * clk_period + (registered ? clk_period / 2.0 : 0.0);
+            since_rise = start - hclk_rise_time;
+            since_rise = since_rise - hclk_period * $floor(since_rise / hclk_period);
+            if ((since_rise > 0.1) && (since_rise + cycles * clk_period < hclk_period - 0.1)) begin
+                if (skip == 0) begin
+                    rst_n_level = 1'b0;
+                    tick();
+                    reset_fall_time = $realtime - clk_period / 4.0;
+                    tick(cycles - 1);
+                    rst_n_level = 1'b1;
+                    tick();
+                    reset_release_cycle = now();
+                    model.set_prediction(shadow_ctrl[0] ? PREDICT_ON : PREDICT_OFF, now() + 330);
+                    counters_cleared();
+                    return;
+                end
+                skip--;
+            end
+            tick();
+        end
+        bench_fail($sformatf("no room for %0d clk cycles of reset between two hclk edges", cycles));
+    endtask
+
+    function automatic string response_name(bit error);
+        if (error) begin
+            return "ERROR";
+        end
+        return "OKAY";
+    endfunction
+
+    // A counter read in flight when a short core reset comes, in the given
+    // reset place after the read's address phase. In place 0 the core is in
+    // reset before the request can pass its synchronizer, so the read must
+    // end with ERROR. In later places the core may have answered before its
+    // reset, and the response is only reported.
+    task automatic read_at_short_reset(int slot, bit registered);
+        logic [31:0] value;
+        bit          error;
+        int          id;
+        real         end_time;
+        string       place;
+
+        place = $sformatf("reset place %0d after the address phase, placed by the port pin", slot);
+        if (registered) begin
+            place = $sformatf("reset place %0d after the address phase, placed by the reset register", slot);
+        end
+        id = ahb_next_id;
+        fork
+            begin
+                bit aborted;
+                ahb_transfer(1'b0, 12'h040, 3'b010, 32'h0, error, value, aborted);
+                end_time = $realtime;
+            end
+            begin
+                do begin
+                    @(negedge hclk);
+                    #(hclk_period / 4.0);
+                end while (!(address_active && (address_request.id == id)));
+                tick();
+                short_core_reset(3, registered, slot);
+            end
+        join
+        $display("D5 counter read at a short core reset, %s: %s with %0d at %0.3f ns, rst_n low from %0.3f ns", place,
+                 response_name(error), value, end_time, reset_fall_time);
+        if ((slot == 0) && !error) begin
+            bench_fail($sformatf("D5 counter read at a short core reset, %s: OKAY with %0d, expected ERROR", place,
+                                 value));
+        end
+
+        // the next transfer at once, then after the resend
+        ahb_read(12'h040, value, error);
+        $display("D5 next counter read, %s: %s", place, response_name(error));
+        if (registered && error) begin
+            bench_fail($sformatf("D5 next counter read, %s: ERROR, expected OKAY", place));
+        end
+        hclk_wait(4);
+        wait_resend();
+        ahb_read(12'h040, value, error);
+        if (error) begin
+            bench_fail($sformatf("D5 counter read after the resend, %s: ERROR", place));
+        end
+        ahb_write(12'h000, 32'h0000_000E);
+        ahb_expect(12'h000, 32'h0000_000E);
+        sweep_wait();
+        prediction_probe(1'b0);
+        ahb_write(12'h000, 32'h0000_000F);
+        prediction_probe(1'b1);
+    endtask
+
+    // D5: core resets of 3 clk cycles that the fabric side cannot see. The
+    // core side must still end up with the programmed configuration.
+    task automatic short_resets();
+        // PRED_EN and COUNT_EN clear, port reset between hclk edges
+        ahb_write(12'h000, 32'h0000_0006);
+        ahb_write(12'h004, 32'h0000_2000);
+        hclk_wait(4);
+        short_core_reset(3, 1'b0);
+        sweep_wait();
+        wait_resend();
+        ahb_expect(12'h000, 32'h0000_0006);
+        ahb_expect(12'h004, 32'h0000_2000);
+        prediction_probe(1'b0);
+        counter_traffic();
+        for (int n = 0; n < 8; n++) begin
+            ahb_expect(12'h040 + 12'(4 * n), 32'h0);
+        end
+
+        // sweeps every 40 + 256 cycles, reset register between hclk edges
+        ahb_write(12'h000, 32'h0000_000F);
+        ahb_write(12'h004, 32'd40);
+        hclk_wait(4);
+        short_core_reset(3, 1'b1);
+        model.set_prediction(PREDICT_UNKNOWN, 0);
+        sweep_wait();
+        wait_resend();
+        ahb_expect(12'h000, 32'h0000_000F);
+        ahb_expect(12'h004, 32'd40);
+        check_sweep_period(40, 40, 900, 1'b0);
+        ahb_write(12'h004, 32'h0010_0000);
+        tick(300);
+        model.set_prediction(PREDICT_ON, now());
+
+        // a counter read in flight
+        for (int slot = 0; slot < 3; slot++) begin
+            read_at_short_reset(slot, 1'b0);
+            read_at_short_reset(slot, 1'b1);
+        end
     endtask
 
     // One transfer of the given type; returns its response and wait states
@@ -2385,14 +2902,16 @@ module mdu_tb;
         end
     endfunction
 
-    task automatic check_sweep_period(int interval, int expect_gap, int cycles);
+    task automatic check_sweep_period(int interval, int expect_gap, int cycles, bit write_interval = 1'b1);
         bit    made [$];
         int    lookups [$];
         int    sweeps [$];
         int    lookup_starts [$];
         int    first_cycle;
         string lengths;
-        ahb_write(12'h004, 32'(interval));
+        if (write_interval) begin
+            ahb_write(12'h004, 32'(interval));
+        end
         first_cycle = now() + 1;
         sweep_lookups(cycles, made);
         // back-to-back sweeps leave no lookup once the first has started
@@ -2631,10 +3150,79 @@ module mdu_tb;
     endtask
 
     // ========================================================================
+    // Bad inputs: D3, D4
+    // ========================================================================
+
+    function automatic bit has_text(string text, string part);
+        for (int i = 0; i + part.len() <= text.len(); i++) begin
+            if (text.substr(i, i + part.len() - 1) == part) begin
+                return 1;
+            end
+        end
+        return 0;
+    endfunction
+
+    // Each case breaks one core rule, which the reference model must report.
+    // None of these runs is a sign-off run: each must end in BENCH FAIL.
+    task automatic run_bad_input(string name);
+        logic [39:3] line;
+        string       expected;
+
+        line = 37'h1F_0000_0D00;
+        drn_ready_level = 1'b0;
+        core_reset();
+        dispatch_stores(8'd10, 2, 12'h1F9);
+        put_store(line, 8'hFF, 8'd10, 12'h1F9);
+        put_data(8'd10, 64'h1);
+        tick();
+
+        case (name)
+            "D3": begin
+                // store 11 commits after its check, two cycles before its data
+                expected = "store age 11 committed before its data";
+                put_store(line + 37'd1, 8'hFF, 8'd11, 12'h1F9);
+                tick(3);
+                put_commit(8'd11);
+                tick(2);
+                put_data(8'd11, 64'h2);
+                tick();
+            end
+            "D4_store": begin
+                // wrong-path store 11 at st_ in the cycle after the squash of 11
+                expected = "store age 11 in the shadow of squash 11";
+                put_squash(8'd11);
+                tick();
+                put_store(line + 37'd1, 8'hFF, 8'd11, 12'h1F9);
+                tick();
+            end
+            "D4_dispatch": begin
+                // store 11 dispatched again in the squash cycle
+                expected = "dispatch age 11 in the shadow of squash 11";
+                put_squash(8'd11);
+                put_dispatch(0, 1'b1, 12'h1FD, 8'd11);
+                tick();
+            end
+            default: begin
+                bench_fail({"unknown bad input ", name});
+                return;
+            end
+        endcase
+        tick(8);
+
+        if ((model.rules_broken.size() != 0) && has_text(model.rules_broken[0], expected)) begin
+            $display("bad input %s: the reference model reports \"%s\", as it must", name, model.rules_broken[0]);
+        end else begin
+            bench_fail($sformatf("bad input %s: expected the rule \"%s\", %0d rules reported", name, expected,
+                                 model.rules_broken.size()));
+        end
+    endtask
+
+    // ========================================================================
     // Run selection
     // ========================================================================
 
     string test_name;
+    string case_name;
     int    seed;
     real   watchdog_ns;
 
@@ -2674,6 +3262,9 @@ module mdu_tb;
         if (!$value$plusargs("test=%s", test_name)) begin
             test_name = "workload";
         end
+        if (!$value$plusargs("case=%s", case_name)) begin
+            case_name = "";
+        end
         if (!$value$plusargs("seed=%d", seed)) begin
             seed = 1;
         end
@@ -2694,6 +3285,7 @@ module mdu_tb;
             "control":  run_control();
             "train":    run_train();
             "sweep":    run_sweep();
+            "bad_input": run_bad_input(case_name);
             default:    bench_fail({"unknown test ", test_name});
         endcase
 
