@@ -53,11 +53,17 @@ Age ``x`` is at or younger than age ``y`` when ``(x - y) mod 256`` lies in 0 to
 2.3 Addresses and overlap
 -------------------------
 
-An address names an aligned 8-byte doubleword. Bits ``addr[2:0]`` must be zero
-and are ignored by the MDU. The byte mask gives the bytes of the doubleword that
-the operation reads or writes, with bit *i* for byte *i* (data bits
-``8i+7:8i``). Two operations overlap when ``addr[39:3]`` are equal and their
-masks share a byte. A mask of zero overlaps nothing.
+An address names an aligned 8-byte doubleword. The MDU reads only
+``addr[39:3]``: in the load check, in the store check, in the load check's
+compare with the store at ``st_`` in the same cycle, and in the store address
+buffer. Bits ``addr[2:0]`` are ignored, so the core may leave the access's byte
+offset in them, and ``drn_addr[2:0]`` is always zero. The byte mask gives the
+bytes of the doubleword that the operation reads or writes, with bit *i* for
+byte *i* of the aligned doubleword (data bits ``8i+7:8i``), whatever
+``addr[2:0]`` holds. Two operations overlap when ``addr[39:3]`` are equal and
+their masks share a byte. A mask of zero overlaps nothing. An access that
+crosses a doubleword boundary is split by the core into two operations, each
+with an age of its own and the mask of its own doubleword (section 11).
 
 3 Ports
 =======
@@ -333,7 +339,7 @@ that reached the MDU before cycle *c*: loads in the load queue, stores in the
 store address buffer with their data, and the last-store table entries of those
 stores. Operations at the ports from cycle *c* on are never removed by that
 squash. The core sends no operation at or younger than ``cmt_squash_age`` at
-``ld*_``, ``st_`` or ``sd_`` in cycles *c* and *c* + 1, so the new path, which
+``ld*_``, ``st_``, ``sd_`` or ``disp_`` in cycles *c* and *c* + 1, so the new path, which
 may reuse the squashed ages, starts in cycle *c* + 2 at the earliest, after the
 squash has taken effect (section 11). Results of
 squashed loads that are already in the load check pipeline are still delivered,
@@ -352,6 +358,12 @@ through the drain port. ``drn_valid`` rises with a store's address, mask and
 data, and these hold until the cycle in which ``drn_ready`` is high, which is
 the transfer. One store can transfer in every cycle. The store stays in the
 buffer, and keeps forwarding, until the end of its transfer cycle.
+
+A store's data may arrive at ``sd_`` any number of cycles after its address,
+but a store commits only after its data was at ``sd_`` (section 11). The
+drain head therefore takes the commit flag alone as the sign that a store's
+data is in place, and the testbench's reference model asserts the rule on
+every commit.
 
 8 Dependence prediction
 =======================
@@ -517,10 +529,13 @@ snapshot taken a few core cycles after the request reaches the core.
 While the core domain is in reset, a core-side transfer ends with an ERROR
 response. A core-side transfer that is waiting when the core reset is seen on
 the ``hclk`` side also ends with ERROR, its request is withdrawn, and no new
-request starts until the acknowledge reads low. A core reset shorter than the ``hclk`` side can see is
-still found, because the core side re-arms after its reset and reports that it
-has lost its configuration, and the ``hclk`` side then withdraws its request
-and resends. ``STATUS`` bit 0 follows the core reset through the synchronizer,
+request starts until the acknowledge reads low. A core reset shorter than the
+``hclk`` side can see is still found, because the core side re-arms after its
+reset and reports that it has lost its configuration, and the ``hclk`` side
+then withdraws its request and resends. A transfer that the core side
+answered before such a short reset ends with OKAY and that answer: a read
+returns its snapshot from before the reset, and a write's configuration,
+which the reset returned to its reset value, is sent again by the resend. ``STATUS`` bit 0 follows the core reset through the synchronizer,
 and bit 1 is set from a reset until the resend has been acknowledged.
 
 10 Clocks, resets and modes
@@ -585,16 +600,21 @@ the ports. The rule on loads of the flushed range is kept by construction only.
 - A store commits no earlier than the cycle after its store check's cycle 3,
   and only after its data was at ``sd_``.
 - A store reaches ``st_`` no earlier than the cycle after its prediction left
-  ``pred_`` (cycle 4 of its dispatch lookup).
+  ``pred_`` (cycle 4 of its dispatch lookup). For an age that a squash
+  removed, that is the prediction of a dispatch after the squash.
 - The core samples ``flush_`` at the end of cycle 3 of the store check, and
   issues no load of the flushed range from cycle 4 until it re-issues them.
 - The core ignores a flush whose age is at or younger than a squash that it sent
   in the same or the previous cycle, and returns each load's credit once.
 - After a squash at ``cmt_`` in cycle *c*, the core sends no operation at or
-  younger than ``cmt_squash_age`` at ``ld*_``, ``st_`` or ``sd_`` in cycles *c*
-  and *c* + 1. Without this rule, a new-path load with a reused age could be
-  removed by a flush that the core ignores, and new-path store data could be
-  written to an old-path store.
+  younger than ``cmt_squash_age`` at ``ld*_``, ``st_``, ``sd_`` or ``disp_`` in
+  cycles *c* and *c* + 1. Without this rule, a new-path load with a reused age
+  could be removed by a flush that the core ignores, new-path store data could
+  be written to an old-path store, a wrong-path store at ``st_`` would survive
+  the squash and drain once ``cmt_age`` passes its age, and a wrong-path store
+  at ``disp_`` would leave a last-store table entry naming a squashed age.
+- Each operation lies within one aligned doubleword; the core splits an access
+  that crosses a doubleword boundary into two operations (section 2.3).
 - A load that gets ``partial`` returns its credit with that result, and its
   replay is a new issue that takes a credit again.
 - The core gives the last free load queue credit only to its oldest load
@@ -625,7 +645,9 @@ Drain and load in the transfer cycle        the load still sees the store
 Store at ``st_`` and a lookup naming it     ``pred_wait`` may still name it (section 8.2)
 Dispatch slots in one bank, other words     slot 1 loses its lookup
 Training and dispatch on one bank           dispatch first, training waits
-AHB transfer and core reset                 ERROR response
+AHB transfer and core reset                 ERROR response, unless the core side answered
+                                            before a reset too short for the ``hclk`` side
+                                            to see (section 9.2)
 =========================================== =====================================================
 
 13 Throughput
