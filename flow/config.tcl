@@ -176,6 +176,14 @@ set ::route_layer_adjustments {M2 0.60 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 set ::grt_setup_margin_ps    5
 set ::grt_hold_margin_ps     10
 
+# The tree clocks the ungated commit and squash age registers about 70 ps
+# after the gated load queue entries that their allocation paths reach.
+# After the tree of run 012, 413 of the 451 failing endpoints started at
+# commit_age. Their clock pins move two buffer levels up, onto a clock
+# buffer of their own, which took setup from -81 to -45 ps there.
+set ::skew_advance_registers {commit_age* squash_age*}
+set ::skew_advance_levels    2
+
 # Detailed routing starts only on a global route without overflow and with
 # setup slack at the slow corner no worse than this
 set ::route_wns_limit_ps     [setting_from_env ROUTE_WNS_LIMIT_PS -100]
@@ -187,6 +195,11 @@ set ::route_wns_limit_ps     [setting_from_env ROUTE_WNS_LIMIT_PS -100]
 # Repair on extracted parasitics, with the margins of sign-off itself
 set ::eco_setup_margin_ps    0
 set ::eco_hold_margin_ps     5
+
+# Sign-off holds clock-pin slew to 60 ps at typical. The stage aims below
+# it, since its extraction is the flow's own.
+set ::corner_typical         TT
+set ::eco_clock_slew_ps      50
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -4,7 +4,6 @@
 
 source flow/config.tcl
 source $::tech_vars
-source flow/cts_load.tcl
 source flow/hold_guard.tcl
 set_thread_count $::threads
 
@@ -15,7 +14,24 @@ file mkdir $reports_dir
 # Database and extracted parasitics
 # ----------------------------------------------------------------------------
 
-load_stage_database $::build_dir/5_route.odb
+# The typical corner joins the slow and fast ones, because sign-off holds
+# clock-pin slew to its limit at typical
+define_corners $::corner_slow $::corner_fast $::corner_typical
+foreach {corner libs} [list $::corner_slow $::libs_slow $::corner_fast $::libs_fast \
+                           $::corner_typical $::libs_typical] {
+    foreach lib $libs {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $::build_dir/5_route.odb
+foreach pattern $::dont_use {
+    set cells [get_lib_cells -quiet $pattern]
+    if {[llength $cells]} {
+        set_dont_use $cells
+    }
+}
+source $::rc_tcl
+set_wire_rc -clock -layer $::clock_wire_layer
 set ::clock_tree_built 1
 read_sdc $::sdc_func
 
@@ -25,11 +41,11 @@ set_routing_layers \
     -signal $::min_route_layer-$::max_route_layer \
     -clock  $::min_clock_layer-$::max_clock_layer
 
-proc extract_both_corners {spef} {
+proc extract_corners {spef} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::rcx_rules
     write_spef $spef
-    foreach corner [list $::corner_slow $::corner_fast] {
+    foreach corner [list $::corner_slow $::corner_fast $::corner_typical] {
         read_spef -corner $corner $spef
     }
 }
@@ -49,7 +65,7 @@ proc write_eco_summary {path} {
     close $summary
 }
 
-extract_both_corners $::build_dir/5_route.spef
+extract_corners $::build_dir/5_route.spef
 puts "eco.tcl: before repair, on extracted parasitics"
 write_eco_summary $reports_dir/eco_before.txt
 
@@ -87,6 +103,60 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock pins over the typical-corner limit are moved onto a buffer of their
+# own beside them. In run 011 they were leaf pins of the store address
+# buffer's gated entries, far from their leaf buffer.
+proc clock_pin_slew {pin} {
+    sta::redirect_string_begin
+    report_slews -scenes $::corner_typical $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
+        error "eco.tcl: no slew read for [get_full_name $pin]: $text"
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+set over [dict create]
+set clock_nets [dict create]
+set clock_pins 0
+foreach pin [get_pins -hierarchical */CLK] {
+    incr clock_pins
+    set slew [clock_pin_slew $pin]
+    if {$slew > $::eco_clock_slew_ps} {
+        set net [get_nets -of_objects $pin]
+        dict set clock_nets [get_full_name $net] [sta::sta_to_db_net $net]
+        dict lappend over [get_full_name $net] [list [get_full_name $pin] $slew]
+    }
+}
+set report [open $reports_dir/eco_clock_slew.txt w]
+puts $report "clock pins over $::eco_clock_slew_ps ps at $::corner_typical: [dict size $over] nets of $clock_pins pins"
+set dbu [$block getDbUnitsPerMicron]
+dict for {net_name entries} $over {
+    set names {}
+    set x 0.0
+    set y 0.0
+    foreach entry $entries {
+        lassign $entry name slew
+        lappend names $name
+        set box [[sta::sta_to_db_inst [get_cells -of_objects [get_pins $name]]] getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        puts $report [format "  %-60s %6.1f" $name $slew]
+    }
+    set driver [[dict get $clock_nets $net_name] getFirstOutput]
+    set buffer_cell [[[$driver getInst] getMaster] getName]
+    set count [llength $names]
+    insert_buffer \
+        -buffer_cell $buffer_cell \
+        -load_pins   [get_pins $names] \
+        -location    [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+        -buffer_name clkbuf_slew \
+        -net_name    clknet_slew
+    puts $report "$net_name: $count pins onto a $buffer_cell"
+}
+close $report
+puts "eco.tcl: [dict size $over] clock nets had pins over $::eco_clock_slew_ps ps at $::corner_typical"
 
 # Slew and capacitance first, on the extracted parasitics. Run 011 had 121
 # pins over the slew limit after routing, which the estimates had hidden.
@@ -168,7 +238,7 @@ if {![design_is_routed]} {
     error "eco.tcl: some nets are left unrouted"
 }
 
-extract_both_corners $::build_dir/5_3_eco.spef
+extract_corners $::build_dir/5_3_eco.spef
 puts "eco.tcl: after repair, on extracted parasitics"
 write_eco_summary $reports_dir/eco.txt
 set summary [open $reports_dir/eco.txt a]
