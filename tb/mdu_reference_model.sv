@@ -476,9 +476,12 @@ class mdu_reference_model;
                 !age_older(stores[sab[$]].age, in.st.age)) begin
                 rule($sformatf("store age %0d after store age %0d", in.st.age, stores[sab[$]].age));
             end
+            // only the store's own dispatch counts, never one of a squashed path
             if (!store_dispatch.exists(int'(in.st.age)) ||
                 (store_dispatch[int'(in.st.age)].dispatch_cycle > cycle - 3)) begin
                 rule($sformatf("store age %0d at st_ before its prediction left pred_", in.st.age));
+            end else if (store_dispatch[int'(in.st.age)].squash_end >= 0) begin
+                rule($sformatf("store age %0d at st_ with no dispatch since the squash of its age", in.st.age));
             end
         end
 
@@ -871,6 +874,11 @@ class mdu_reference_model;
             if (!s.committed && (s.port_cycle < squash_cycle) && age_at_or_younger(s.age, age)) begin
                 stores[sab[i]].squashed   = 1;
                 stores[sab[i]].squash_end = cycle;
+                // a store that already resolved loses its dispatch too
+                if (store_dispatch.exists(int'(s.age)) && (store_dispatch[int'(s.age)].dispatch_cycle < squash_cycle) &&
+                    (store_dispatch[int'(s.age)].squash_end < 0)) begin
+                    store_dispatch[int'(s.age)].squash_end = cycle;
+                end
             end else begin
                 kept_stores.push_back(sab[i]);
             end

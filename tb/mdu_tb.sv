@@ -1430,6 +1430,8 @@ module mdu_tb;
         tick();
         put_squash(8'd62);
         tick(4);
+        // the new path dispatches the squashed ages again
+        dispatch_stores(8'd62, ENTRIES - 1, 12'h191);
         drn_ready_level = 1'b0;
         for (int i = 0; i < ENTRIES - 1; i++) begin
             wait_store_ready();
@@ -3200,6 +3202,22 @@ module mdu_tb;
                 expected = "dispatch age 11 in the shadow of squash 11";
                 put_squash(8'd11);
                 put_dispatch(0, 1'b1, 12'h1FD, 8'd11);
+                tick();
+            end
+            "D4_old_dispatch": begin
+                // store 11 at st_ after the squash of 11, with only its old-path dispatch
+                expected = "store age 11 at st_ with no dispatch since the squash of its age";
+                put_squash(8'd11);
+                tick(2);
+                put_store(line + 37'd1, 8'hFF, 8'd11, 12'h1F9);
+                tick();
+            end
+            "D4_resolved_dispatch": begin
+                // store 10 resolved, squashed, then at st_ again with only its old-path dispatch
+                expected = "store age 10 at st_ with no dispatch since the squash of its age";
+                put_squash(8'd10);
+                tick(2);
+                put_store(line, 8'hFF, 8'd10, 12'h1F9);
                 tick();
             end
             default: begin
