@@ -40,7 +40,7 @@ slvt_report = SLVT_INPUT=$(1) openroad -exit -no_init scripts/slvt_report.tcl > 
               || { sed -n '/^SLVT report/,$$p' $@; exit 1; }; tail -n 1 $@
 
 .DELETE_ON_ERROR:
-.PHONY: all tech synth floorplan place cts grt route eco finish test test-slvt test-checks check-floorplan test-floorplan ci model \
+.PHONY: all tech synth floorplan place cts grt route eco finish test test-slvt test-checks test-bench-rules check-floorplan test-floorplan ci model \
         early early-synth signoff clean FORCE
 
 all: finish
@@ -223,7 +223,17 @@ $(VIEWS)/%: constraints/%
 # Tests and sign-off
 # ----------------------------------------------------------------------------
 
-test: test-slvt test-checks test-floorplan test-scan-sim test-xcheck
+test: test-slvt test-checks test-floorplan test-scan-sim test-xcheck test-bench-rules
+
+# Bad-input runs of the bench: each breaks a rule that the core keeps, and the
+# reference model must report it. A case that breaks no rule must be reported
+# as not caught.
+test-bench-rules:
+	@mkdir -p $(LOGS)
+	@scripts/bench_rules.sh
+	@BENCH_RULE_CASES=none scripts/bench_rules.sh > $(LOGS)/bench_rules_none.log 2>&1; status=$$?; \
+	if [ $$status -ne 1 ]; then echo "test-bench-rules: a case that breaks no rule gave exit $$status"; exit 1; fi; \
+	echo "test-bench-rules: a case that breaks no rule is reported as not caught, as it must"
 
 # The stage log check must fail on a constraint that matches nothing and on
 # an unconstrained endpoint, and pass on a clean log

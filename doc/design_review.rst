@@ -187,7 +187,9 @@ The names of the directed cases follow the row numbers.
      - A load whose result is ``partial`` leaves the load queue at the end of
        its cycle 3, and its credit returns in the next cycle.
      - Protocol model case CE5; the credit cases after a partial result in
-       the testbench's flush run.
+       the testbench's flush run, and case D2 of the run ``flush``: 40
+       replays of a partial load behind a store held uncommitted for about
+       380 cycles, with the load queue never above two loads.
    * - R16
      - The protocol model: younger bypass loads take every load queue credit
        while the oldest load waits for one, and nothing commits again.
@@ -206,7 +208,9 @@ The names of the directed cases follow the row numbers.
        side re-arms after its reset and reports a lost configuration, which
        the fabric side answers by withdrawing and resending.
      - The R7 cases of the testbench's control run, with core and fabric
-       resets in mid-transfer.
+       resets in mid-transfer, and case D5 of the run ``control``: ``rst_n``
+       low for three ``clk`` cycles between two ``hclk`` edges, after which
+       the programmed enables and clear interval are in effect again.
 
    * - R18
      - The layout: hold repair after the clock tree put buffers on the input
@@ -226,6 +230,50 @@ The names of the directed cases follow the row numbers.
      - Such registers are moved onto a branch buffer of their own before hold
        repair, so that one delay serves every entry.
      - Runs 008 and 009.
+
+   * - R20
+     - The plan compares 40-bit addresses. A byte load at 0x1003 with mask
+       08 and an older 8-byte store at 0x1000 with mask FF share a byte, but
+       their addresses differ in ``addr[2:0]``, so the load would take stale
+       cache data and the store check would miss the violation.
+     - high
+     - Only ``addr[39:3]`` is compared, in both checks and against the store
+       at ``st_``. The mask names bytes of the aligned doubleword, and the
+       core splits an access that crosses one.
+     - Case D1 of the run ``forward``: both orders of that pair, a pair that
+       differs in ``addr[2:0]`` without overlap, and the drained addresses.
+       The core model leaves the byte offset in ``addr[2:0]`` in every run.
+   * - R21
+     - The plan lets a store commit before its data is at ``sd_`` and drains
+       a committed entry on its flag, so the L1D would receive the data of
+       the entry's previous store.
+     - high
+     - A store commits only after its data was at ``sd_``, a rule the core
+       keeps and the reference model asserts on every commit. Data may follow
+       the address by any number of cycles.
+     - Case D3 of the run ``forward``: data ten cycles after the address and
+       a commit just after it, with stale data in every entry. The bad-input
+       run D3 commits before the data, and the assertion fires
+       (``make test-bench-rules``).
+   * - R22
+     - The squash cut-off covered ``ld*_``, ``st_`` and ``sd_`` but not
+       ``disp_``. A wrong-path store dispatched in the squash cycle would
+       leave a last-store entry naming a squashed age, which the new path
+       reuses.
+     - medium
+     - The core sends nothing at or younger than the squash age at
+       ``disp_`` either, in the squash cycle and the next. A store at
+       ``st_`` needs a dispatch after the squash of its age.
+     - Case D4 of the run ``flush``: the new path reuses the squashed ages
+       from the second cycle after the squash, and only the new store
+       drains. The bad-input runs D4_store, D4_dispatch and D4_old_dispatch
+       break the rule, and the reference model reports each.
+
+A second review of the plan gave five cases. Two of them had been found
+before, as R15 and R17, and their directed cases were added. Rows R20 to R22
+hold the other three. None of the five needed an RTL change, because the
+specification had already settled the address and the drain, and the RTL
+was built from it.
 
 Rows R14 to R17 were found by the project's own protocol model and unit
 checks after the review, and each changed the specification. Rows R18 and R19

@@ -58,6 +58,7 @@ step xcheck make xcheck
 # Own checks, each on its bad input too
 step slvt make test-slvt
 step checks make test-checks
+step bench-rules make test-bench-rules
 step xcheck-case make test-xcheck
 
 echo
