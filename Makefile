@@ -118,6 +118,7 @@ $(STAMPS)/cts.inputs.sha: $(BUILD_DIR)/3_place.odb FORCE
 
 $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.inputs.sha
 	$(call run_logged,$(OPENROAD) flow/cts.tcl,cts)
+	@scripts/check_stage_log.sh $(LOGS)/cts.log || { rm -f $@; exit 1; }
 
 $(REPORTS)/cts_slvt.txt: $(BUILD_DIR)/4_cts.odb scripts/slvt_report.tcl
 	@$(call slvt_report,$<)
@@ -134,6 +135,7 @@ $(STAMPS)/grt.inputs.sha: $(REPORTS)/cts_slvt.txt FORCE
 
 $(BUILD_DIR)/5_1_grt.odb: $(STAMPS)/grt.inputs.sha
 	$(call run_logged,$(OPENROAD) flow/grt.tcl,grt)
+	@scripts/check_stage_log.sh $(LOGS)/grt.log || { rm -f $@; exit 1; }
 	@cat $(REPORTS)/route_grt.txt
 
 route: $(REPORTS)/route_slvt.txt
@@ -160,6 +162,7 @@ $(STAMPS)/eco.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.inputs.sha
 	$(call run_logged,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl,eco)
+	@scripts/check_stage_log.sh $(LOGS)/eco.log || { rm -f $@; exit 1; }
 	@cat $(REPORTS)/eco.txt
 
 $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
@@ -235,10 +238,11 @@ test-bench-rules:
 	if [ $$status -ne 1 ]; then echo "test-bench-rules: a case that breaks no rule gave exit $$status"; exit 1; fi; \
 	echo "test-bench-rules: a case that breaks no rule is reported as not caught, as it must"
 
-# The stage log check must fail on a constraint that matches nothing and on
-# an unconstrained endpoint, and pass on a clean log
+# The stage log check must fail on a constraint that matches nothing, on an
+# unconstrained endpoint and on a buffer insertion with no loads, and pass on
+# a clean log
 test-checks:
-	@for case in unmatched unconstrained; do \
+	@for case in unmatched unconstrained no_loads; do \
 	    scripts/check_stage_log.sh tests/cases/stage_log_$$case.log > /dev/null; status=$$?; \
 	    if [ $$status -ne 1 ]; then echo "test-checks: stage_log_$$case.log gave exit $$status"; exit 1; fi; \
 	    echo "test-checks: tests/cases/stage_log_$$case.log fails, as it must"; \
