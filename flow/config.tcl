@@ -150,6 +150,18 @@ set ::cts_hold_margin_ps     10
 set ::hold_guard_ps          40
 set ::port_branch_buffer     BUFx2_ASAP7_75t_R
 
+# The tree clocks the ungated commit and squash age registers about 70 ps
+# after the gated load queue entries that their allocation paths reach.
+# After the tree of run 012, 413 of the 451 failing endpoints started at
+# commit_age. Their clock pins move three buffer levels up, onto a BUFx16f
+# of their own, because the eight commit age registers lie far apart: two
+# levels and a BUFx8 gave -59.0 ps, three levels and a BUFx16f -34.3 ps
+# before repair.
+set ::skew_advance_registers {commit_age* squash_age*}
+set ::skew_advance_levels    3
+set ::skew_buffer_cell       BUFx16f_ASAP7_75t_L
+set ::scan_branch_buffer     BUFx2_ASAP7_75t_R
+
 # Setup repair takes the worst tenth of the failing endpoints. On all of
 # them it ran for 25 minutes on paths that logic depth holds, and won 4%
 # of the negative slack.
@@ -175,14 +187,6 @@ set ::route_layer_adjustments {M2 0.60 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 # margin and a smaller setup margin, since only extraction is left
 set ::grt_setup_margin_ps    5
 set ::grt_hold_margin_ps     10
-
-# The tree clocks the ungated commit and squash age registers about 70 ps
-# after the gated load queue entries that their allocation paths reach.
-# After the tree of run 012, 413 of the 451 failing endpoints started at
-# commit_age. Their clock pins move two buffer levels up, onto a clock
-# buffer of their own, which took setup from -81 to -45 ps there.
-set ::skew_advance_registers {commit_age* squash_age*}
-set ::skew_advance_levels    2
 
 # Detailed routing starts only on a global route without overflow and with
 # setup slack at the slow corner no worse than this

@@ -128,6 +128,15 @@ foreach iterm $sram_pins {
 }
 close $sram_report
 
+# ----------------------------------------------------------------------------
+# Useful skew
+# ----------------------------------------------------------------------------
+
+source flow/useful_skew.tcl
+foreach pattern $::skew_advance_registers {
+    advance_clock_sinks $pattern $::skew_advance_levels $reports_dir/cts_skew_[string trim $pattern *].txt
+}
+
 set_placement_padding -global -left $::place_pad_sites -right $::place_pad_sites
 detailed_placement
 global_connect

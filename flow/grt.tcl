@@ -20,18 +20,6 @@ set ::clock_tree_built 1
 read_sdc $::sdc_func
 
 # ----------------------------------------------------------------------------
-# Useful skew
-# ----------------------------------------------------------------------------
-
-source flow/useful_skew.tcl
-foreach pattern $::skew_advance_registers {
-    advance_clock_sinks $pattern $::skew_advance_levels $::build_dir/reports/skew_[string trim $pattern *].txt
-}
-set_placement_padding -global -left $::place_pad_sites -right $::place_pad_sites
-detailed_placement
-global_connect
-
-# ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
 

@@ -3,23 +3,25 @@
 # ============================================================================
 
 # The tree builder clocks the ungated registers about 70 ps after the gated
-# load queue entries, and the commit age registers launch the allocation
-# paths into those entries. Their clock pins are moved some buffer levels up
-# the tree, onto a clock buffer of their own placed at their centre.
+# load queue entries, and the commit and squash age registers launch the
+# allocation paths into those entries. Their clock pins are moved some
+# buffer levels up the tree, onto a clock buffer of their own placed at
+# their centre. The buffer is held dont_touch, so that no repair removes it.
 proc advance_clock_sinks {pattern levels report} {
     set block [ord::get_db_block]
     set dbu   [$block getDbUnitsPerMicron]
+    set registers [get_cells -quiet $pattern]
+    if {![llength $registers]} {
+        error "useful_skew.tcl: no register matches $pattern"
+    }
+
     set groups [dict create]
-    set leaf_master ""
-    foreach inst [$block getInsts] {
-        if {![string match $pattern [$inst getName]]} {
-            continue
+    foreach register $registers {
+        set clock_pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"]
+        if {![llength $clock_pin]} {
+            error "useful_skew.tcl: [get_full_name $register] has no CLK pin"
         }
-        set clock_pin [$inst findITerm CLK]
-        if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
-            continue
-        }
-        set net [$clock_pin getNet]
+        set net [[sta::sta_to_db_pin $clock_pin] getNet]
         for {set level 0} {$level < $levels} {incr level} {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL"} {
@@ -27,18 +29,11 @@ proc advance_clock_sinks {pattern levels report} {
             }
             set buffer [$driver getInst]
             if {![string match BUF* [[$buffer getMaster] getName]]} {
-                error "useful_skew.tcl: [$buffer getName] above [$inst getName] is no clock buffer"
+                error "useful_skew.tcl: [$buffer getName] above [get_full_name $register] is no clock buffer"
             }
-            if {$leaf_master eq ""} {
-                set leaf_master [[$buffer getMaster] getName]
-            }
-            set input [$buffer findITerm A]
-            set net [$input getNet]
+            set net [[$buffer findITerm A] getNet]
         }
         dict lappend groups [$net getName] $clock_pin
-    }
-    if {![dict size $groups]} {
-        error "useful_skew.tcl: no register matches $pattern"
     }
 
     set out [open $report w]
@@ -47,23 +42,57 @@ proc advance_clock_sinks {pattern levels report} {
         set tap [$block findNet $tap_name]
         set x 0.0
         set y 0.0
-        set names {}
         foreach clock_pin $clock_pins {
-            $clock_pin disconnect
-            $clock_pin connect $tap
-            set box [[$clock_pin getInst] getBBox]
+            set iterm [sta::sta_to_db_pin $clock_pin]
+            $iterm disconnect
+            $iterm connect $tap
+            set box [[$iterm getInst] getBBox]
             set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
-            lappend names [[$clock_pin getInst] getName]/CLK
         }
         set count [llength $clock_pins]
         insert_buffer \
-            -buffer_cell $leaf_master \
-            -load_pins   [get_pins $names] \
+            -buffer_cell $::skew_buffer_cell \
+            -load_pins   $clock_pins \
             -location    [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
             -buffer_name clkbuf_skew \
             -net_name    clknet_skew
-        puts $out [format "%-40s %9d  %s" $tap_name $count $leaf_master]
+        set clock_buffer [[[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet] getFirstOutput]
+        if {$clock_buffer eq "NULL" || [[$clock_buffer getNet] getName] eq $tap_name} {
+            error "useful_skew.tcl: no clock buffer was inserted on $tap_name"
+        }
+        [$clock_buffer getInst] setDoNotTouch 1
+        puts $out [format "%-40s %9d  %s %s" $tap_name $count $::skew_buffer_cell [[$clock_buffer getInst] getName]]
+
+        # The next scan flop now takes these registers' outputs earlier, and
+        # their nets are often held from hold repair for setup. Each SI load
+        # gets a branch buffer of its own, which hold repair can delay. The
+        # branch is not held dont_touch: hold repair stops with RSZ-3009 when
+        # every load of a net it buffers is held.
+        foreach clock_pin $clock_pins {
+            set register [get_cells -of_objects $clock_pin]
+            foreach output [get_pins -quiet -of_objects $register -filter "direction == output"] {
+                set output_net [get_nets -quiet -of_objects $output]
+                if {$output_net eq ""} {
+                    continue
+                }
+                set scan_loads [get_pins -quiet -of_objects $output_net -filter "lib_pin_name == SI"]
+                if {![llength $scan_loads]} {
+                    continue
+                }
+                insert_buffer \
+                    -buffer_cell $::scan_branch_buffer \
+                    -load_pins   $scan_loads \
+                    -buffer_name scan_branch \
+                    -net_name    scan_branch_net
+                set branch [[[sta::sta_to_db_pin [lindex $scan_loads 0]] getNet] getFirstOutput]
+                if {$branch eq "NULL" || [[$branch getInst] getMaster] ne [[ord::get_db] findMaster $::scan_branch_buffer]} {
+                    error "useful_skew.tcl: no scan branch was inserted for [get_full_name $output]"
+                }
+                puts $out [format "  scan branch %s for %s" [[$branch getInst] getName] \
+                    [join [lmap pin $scan_loads {get_full_name $pin}] " "]]
+            }
+        }
     }
     close $out
     puts "useful_skew.tcl: $pattern moved $levels levels up the tree in [dict size $groups] groups"
