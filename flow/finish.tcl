@@ -73,7 +73,21 @@ foreach cell $::fill_cells {
 }
 filler_placement $fill_masters
 check_placement -verbose
+
+# global_connect skips cells held dont_touch, such as the useful-skew clock
+# buffers of the clock tree stage, so the hold is lifted while it runs
+set held {}
+foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend held $inst
+    }
+}
 global_connect
+foreach inst $held {
+    $inst setDoNotTouch 1
+}
+puts "finish.tcl: supply pins joined on [llength $held] cells held dont_touch"
 
 # ----------------------------------------------------------------------------
 # Final database, DEF and netlist
