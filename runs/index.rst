@@ -26,6 +26,7 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 010   route capacity by layer   routing     -57.9      -4.89      -17.7     0          0      50,954          --
 011   sign-off of run 010       sign-off    -49.3      -2.14      -18.0     0          0      50,954          7,864
 012   port buffers, skew        global rt.  -39.5      -1.15      -7.4      0          --     51,585          7,862
+013   route, ECO, sign-off      sign-off    -23.1      -0.29      -13.0     0          0      51,585          7,862
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use
