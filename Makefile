@@ -174,8 +174,10 @@ $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
 
 finish: $(REPORTS)/final_slvt.txt
 
-# ECO=0 finishes the routed database as it is, without the ECO stage
-ECO := 1
+# ECO=1 finishes the database of the ECO stage, ECO=0 the routed database as
+# it is. The default stays 0 until the ECO stage's detailed route converges,
+# since it diverged in run 013.
+ECO := 0
 ifeq ($(ECO),1)
 FINISH_FROM := 5_3_eco
 else

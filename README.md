@@ -81,7 +81,8 @@ routing, GDS, and every sign-off check but three. Open, each in
   edge (run 005);
 - the ECO stage (`make eco`) ran once and its detailed route diverged, with
   over a million markers at 70% of its first pass (run 013), so the final
-  database is finished from the routed one with `ECO=0`;
+  database is finished from the routed one with `ECO=0`, which is now the
+  default of `make finish`, `make signoff` and `make views`;
 - the hand-off views (LEF, SS and FF Liberty and SPEF, netlist, SDC and pin
   order) were built by `make views ECO=0` from that database in run 013, and
   carry its misses.
