@@ -158,9 +158,10 @@ eco: $(REPORTS)/eco_slvt.txt
 
 $(STAMPS)/eco.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
 	@$(STAMP) $@ -s ROUTE_THREADS=$(ROUTE_THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
-	    -t flow/eco.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
+	    -t flow/eco.tcl flow/eco_extract.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.inputs.sha
+	$(call run_logged,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_extract.tcl,eco_extract)
 	$(call run_logged,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl,eco)
 	@scripts/check_stage_log.sh $(LOGS)/eco.log || { rm -f $@; exit 1; }
 	@cat $(REPORTS)/eco.txt

@@ -65,7 +65,10 @@ proc write_eco_summary {path} {
     close $summary
 }
 
-extract_corners $::build_dir/5_route.spef
+# Extracted in a session apart (eco_extract.tcl), which the Makefile runs first
+foreach corner [list $::corner_slow $::corner_fast $::corner_typical] {
+    read_spef -corner $corner $::build_dir/5_route.spef
+}
 puts "eco.tcl: before repair, on extracted parasitics"
 write_eco_summary $reports_dir/eco_before.txt
 

@@ -53,9 +53,18 @@ ps on an SI pin of the load queue with 5 hold buffers. 400 nets lost their
 wires. The detailed route of those nets then diverged: it read no violation
 up to 20% of its first pass and 1,359,742 at 70%, with the router's
 ``marker bloat`` warnings on nets that the repair had made. It was stopped
-after 14 minutes, and no ECO database was written. The cause is not known;
-the first step is a run of the stage with no edit at all, which separates
-the incremental route itself from the edits.
+after 14 minutes, and no ECO database was written.
+
+Two runs of the stage with every edit taken out, on a copy of the routed
+database, separated the causes. With the extraction in the same session, the
+route diverged as before (877,027 markers at 30%), so the edits are not the
+cause. With the extraction in an OpenROAD session of its own, the route read
+no violation up to 20% and then stopped with DRT-1231 (a pin without an
+access point) on nets that nothing had touched. The stage's fallback then
+routed every net again from the guides, which takes as long as a full
+route, and the run was stopped there. The extraction now runs apart
+(``flow/eco_extract.tcl``). The next step is to destroy the wires of only
+the nets that DRT-1231 names and route again.
 
 4 Sign-off
 ==========
