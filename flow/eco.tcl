@@ -65,7 +65,7 @@ proc write_eco_summary {path} {
     close $summary
 }
 
-# Extracted in a session apart (eco_extract.tcl), which the Makefile runs first
+# Extracted in a process apart (eco_extract.tcl), which the Makefile runs first
 foreach corner [list $::corner_slow $::corner_fast $::corner_typical] {
     read_spef -corner $corner $::build_dir/5_route.spef
 }

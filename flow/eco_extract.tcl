@@ -1,10 +1,10 @@
 # ============================================================================
-# eco_extract.tcl : parasitics of the routed database, in a session apart
+# eco_extract.tcl : parasitics of the routed database, in a process apart
 # ============================================================================
 
 # Extraction changes the routed wires it reads (the router's patches go),
-# and a detailed route run after it in the same session diverged in run 013.
-# The ECO stage therefore reads the parasitics that this session writes.
+# and a detailed route run after it in the same process diverged in run 013.
+# The ECO stage therefore reads the parasitics that this process writes.
 
 source flow/config.tcl
 source $::tech_vars

@@ -56,9 +56,9 @@ up to 20% of its first pass and 1,359,742 at 70%, with the router's
 after 14 minutes, and no ECO database was written.
 
 Two runs of the stage with every edit taken out, on a copy of the routed
-database, separated the causes. With the extraction in the same session, the
+database, separated the causes. With the extraction in the same process, the
 route diverged as before (877,027 markers at 30%), so the edits are not the
-cause. With the extraction in an OpenROAD session of its own, the route read
+cause. With the extraction in an OpenROAD process of its own, the route read
 no violation up to 20% and then stopped with DRT-1231 (a pin without an
 access point) on nets that nothing had touched. The stage's fallback then
 routed every net again from the guides, which takes as long as a full
@@ -137,6 +137,6 @@ stage, once its detailed route is mended.
 ================
 
 ``make views ECO=0`` wrote the abstract LEF, the netlist, the SS and FF
-timing models and SPEF, each corner in an OpenROAD session of its own, the
+timing models and SPEF, each corner in an OpenROAD process of its own, the
 SDC of both modes and the pin order file, in four minutes. The views carry
 the misses above; the FF view's own report reads -10.4 ps of hold.

@@ -81,7 +81,7 @@ routing, GDS, and every sign-off check but three. Open, each in
   edge (run 005);
 - the ECO stage (`make eco`) ran once and its detailed route diverged, with
   over a million markers at 70% of its first pass, because extraction in the
-  same session had changed the routed wires; with the extraction apart, the
+  same process had changed the routed wires; with the extraction apart, the
   route stops with DRT-1231 on untouched nets (run 013), so the final
   database is finished from the routed one with `ECO=0`, which is now the
   default of `make finish`, `make signoff` and `make views`;
