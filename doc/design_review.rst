@@ -266,8 +266,12 @@ The names of the directed cases follow the row numbers.
        ``st_`` needs a dispatch after the squash of its age.
      - Case D4 of the run ``flush``: the new path reuses the squashed ages
        from the second cycle after the squash, and only the new store
-       drains. The bad-input runs D4_store, D4_dispatch and D4_old_dispatch
-       break the rule, and the reference model reports each.
+       drains. The bad-input runs D4_store, D4_dispatch, D4_old_dispatch,
+       D4_resolved_dispatch and D4_stale_dispatch break the rule, and the
+       reference model reports each. In D4_stale_dispatch the only dispatch
+       of age 10 is one lap of 256 ages old, from a store that has committed.
+       The reference model retires a dispatch record when its age commits or
+       is squashed, so such a record no longer counts.
 
 A second review of the plan gave five cases. Two of them had been found
 before, as R15 and R17, and their directed cases were added. Rows R20 to R22

@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 
 out=${BUILD_DIR:-build/mdu}/bench_rules
 mkdir -p "$out"
-cases=${BENCH_RULE_CASES:-"D3 D4_store D4_dispatch D4_old_dispatch D4_resolved_dispatch"}
+cases=${BENCH_RULE_CASES:-"D3 D4_store D4_dispatch D4_old_dispatch D4_resolved_dispatch D4_stale_dispatch"}
 
 command -v verilator > /dev/null || { echo "bench_rules: verilator not found"; exit 2; }
 

@@ -477,8 +477,9 @@ class mdu_reference_model;
                 rule($sformatf("store age %0d after store age %0d", in.st.age, stores[sab[$]].age));
             end
             // only the store's own dispatch counts, never one of a squashed path
-            if (!store_dispatch.exists(int'(in.st.age)) ||
-                (store_dispatch[int'(in.st.age)].dispatch_cycle > cycle - 3)) begin
+            if (!store_dispatch.exists(int'(in.st.age))) begin
+                rule($sformatf("store age %0d at st_ with no dispatch of its age in flight", in.st.age));
+            end else if (store_dispatch[int'(in.st.age)].dispatch_cycle > cycle - 3) begin
                 rule($sformatf("store age %0d at st_ before its prediction left pred_", in.st.age));
             end else if (store_dispatch[int'(in.st.age)].squash_end >= 0) begin
                 rule($sformatf("store age %0d at st_ with no dispatch since the squash of its age", in.st.age));
@@ -836,6 +837,7 @@ class mdu_reference_model;
 
     function void apply_commit(logic [7:0] age);
         int kept [$];
+        int retired [$];
         foreach (lq[i]) begin
             if (!age_at_or_younger(age, loads[lq[i]].age)) begin
                 kept.push_back(lq[i]);
@@ -847,6 +849,22 @@ class mdu_reference_model;
                 stores[sab[i]].committed  = 1;
                 stores[sab[i]].commit_end = cycle;
             end
+        end
+
+        // Dispatch records of committed ages are retired. Ages wrap every 256,
+        // so a record kept past its commit would stand for a later store of
+        // the same age that was never dispatched.
+        foreach (store_dispatch[key]) begin
+            if (age_at_or_younger(age, 8'(key))) begin
+                retired.push_back(key);
+            end
+        end
+        foreach (retired[i]) begin
+            store_dispatch.delete(retired[i]);
+            store_dispatch_before.delete(retired[i]);
+        end
+        for (int back = 0; back < 128; back++) begin
+            load_wait_valid[age - 8'(back)] = 0;
         end
     endfunction
 
@@ -874,25 +892,24 @@ class mdu_reference_model;
             if (!s.committed && (s.port_cycle < squash_cycle) && age_at_or_younger(s.age, age)) begin
                 stores[sab[i]].squashed   = 1;
                 stores[sab[i]].squash_end = cycle;
-                // a store that already resolved loses its dispatch too
-                if (store_dispatch.exists(int'(s.age)) && (store_dispatch[int'(s.age)].dispatch_cycle < squash_cycle) &&
-                    (store_dispatch[int'(s.age)].squash_end < 0)) begin
-                    store_dispatch[int'(s.age)].squash_end = cycle;
-                end
             end else begin
                 kept_stores.push_back(sab[i]);
             end
         end
         sab = kept_stores;
+
+        // Every dispatch of a squashed age before the squash is retired,
+        // whether its store resolved or not. A store that resolved at st_ in
+        // the squash cycle or later survives, and so does its dispatch.
         foreach (store_dispatch[key]) begin
             if ((store_dispatch[key].dispatch_cycle < squash_cycle) && (store_dispatch[key].squash_end < 0) &&
-                age_at_or_younger(8'(key), age) && (store_dispatch[key].resolve_cycle < 0)) begin
+                age_at_or_younger(8'(key), age) && (store_dispatch[key].resolve_cycle < squash_cycle)) begin
                 store_dispatch[key].squash_end = cycle;
             end
         end
         foreach (store_dispatch_before[key]) begin
             if ((store_dispatch_before[key].dispatch_cycle < squash_cycle) && (store_dispatch_before[key].squash_end < 0) &&
-                age_at_or_younger(8'(key), age) && (store_dispatch_before[key].resolve_cycle < 0)) begin
+                age_at_or_younger(8'(key), age) && (store_dispatch_before[key].resolve_cycle < squash_cycle)) begin
                 store_dispatch_before[key].squash_end = cycle;
             end
         end

@@ -3169,6 +3169,7 @@ module mdu_tb;
     task automatic run_bad_input(string name);
         logic [39:3] line;
         string       expected;
+        logic [7:0]  lap_commits [$] = '{8'd110, 8'd210, 8'd254};
 
         line = 37'h1F_0000_0D00;
         drn_ready_level = 1'b0;
@@ -3218,6 +3219,23 @@ module mdu_tb;
                 put_squash(8'd10);
                 tick(2);
                 put_store(line, 8'hFF, 8'd10, 12'h1F9);
+                tick();
+            end
+            "D4_stale_dispatch": begin
+                // store 10 commits and the ages wrap. Age 10 of the next lap
+                // is squashed, never dispatched, and comes to st_.
+                expected = "store age 10 at st_ with no dispatch of its age in flight";
+                put_squash(8'd11);
+                tick(2);
+                put_commit(8'd10);
+                tick();
+                foreach (lap_commits[i]) begin
+                    put_commit(lap_commits[i]);
+                    tick();
+                end
+                put_squash(8'd5);
+                tick(2);
+                put_store(line + 37'd1, 8'hFF, 8'd10, 12'h1F9);
                 tick();
             end
             default: begin
