@@ -210,7 +210,14 @@ The names of the directed cases follow the row numbers.
      - The R7 cases of the testbench's control run, with core and fabric
        resets in mid-transfer, and case D5 of the run ``control``: ``rst_n``
        low for three ``clk`` cycles between two ``hclk`` edges, after which
-       the programmed enables and clear interval are in effect again.
+       the programmed enables and clear interval are in effect again. A
+       counter read in flight at such a reset must end with ERROR when the
+       reset comes before the request can pass its synchronizer, and with
+       OKAY and the count from before the reset when the reset falls after
+       the core has answered. The answer is bounded from an undisturbed read
+       just before, three ``hclk`` cycles ahead of its end, since the
+       acknowledge passes two synchronizer stages and the ``hreadyout``
+       register. Any OKAY read must return the count from before the reset.
 
    * - R18
      - The layout: hold repair after the clock tree put buffers on the input

@@ -2606,12 +2606,24 @@ module mdu_tb;
     // A counter read in flight when a short core reset comes, in the given
     // reset place after the read's address phase. In place 0 the core is in
     // reset before the request can pass its synchronizer, so the read must
-    // end with ERROR. In later places the core may have answered before its
-    // reset, and the response is only reported.
+    // end with ERROR. An OKAY read must return the count from before the
+    // reset, never the cleared one.
+    //
+    // Whether the core had answered cannot be seen at the ports, so it is
+    // bounded from an undisturbed read just before. Its acknowledge passes
+    // two synchronizer stages and the hreadyout register before the transfer
+    // ends, so the core answered at least three hclk cycles before that end.
+    // A reset that falls after this bound must give OKAY and the count.
+    int answered_places;
+
     task automatic read_at_short_reset(int slot, bit registered);
         logic [31:0] value;
+        logic [31:0] count;
         bit          error;
         int          id;
+        int          reference_waits;
+        real         address_edge;
+        real         answered_by;
         real         end_time;
         string       place;
 
@@ -2619,6 +2631,16 @@ module mdu_tb;
         if (registered) begin
             place = $sformatf("reset place %0d after the address phase, placed by the reset register", slot);
         end
+
+        // load results to count, and the undisturbed reference read
+        counter_traffic();
+        count = model.events[0] - count_offset[0];
+        ahb_expect(12'h040, count);
+        reference_waits = last_transfer_waits;
+
+        // A read queued on an hclk edge would pass its address phase unseen
+        tick(4);
+
         id = ahb_next_id;
         fork
             begin
@@ -2631,15 +2653,28 @@ module mdu_tb;
                     @(negedge hclk);
                     #(hclk_period / 4.0);
                 end while (!(address_active && (address_request.id == id)));
+                address_edge = $realtime + hclk_period / 4.0;
                 tick();
                 short_core_reset(3, registered, slot);
             end
         join
-        $display("D5 counter read at a short core reset, %s: %s with %0d at %0.3f ns, rst_n low from %0.3f ns", place,
-                 response_name(error), value, end_time, reset_fall_time);
+        answered_by = address_edge + (reference_waits - 2) * hclk_period;
+        $display("D5 counter read at a short core reset, %s: %s with %0d at %0.3f ns, rst_n low from %0.3f ns, answered by %0.3f ns in the reference read",
+                 place, response_name(error), value, end_time, reset_fall_time, answered_by);
         if ((slot == 0) && !error) begin
             bench_fail($sformatf("D5 counter read at a short core reset, %s: OKAY with %0d, expected ERROR", place,
                                  value));
+        end
+        if (reset_fall_time >= answered_by) begin
+            answered_places++;
+            if (error) begin
+                bench_fail($sformatf("D5 counter read answered before a short core reset, %s: ERROR, expected OKAY",
+                                     place));
+            end
+        end
+        if (!error && (value !== count)) begin
+            bench_fail($sformatf("D5 counter read at a short core reset, %s: OKAY with %0d, expected the count %0d from before the reset",
+                                 place, value, count));
         end
 
         // the next transfer at once, then after the resend
@@ -2696,9 +2731,13 @@ module mdu_tb;
         model.set_prediction(PREDICT_ON, now());
 
         // a counter read in flight
+        answered_places = 0;
         for (int slot = 0; slot < 3; slot++) begin
             read_at_short_reset(slot, 1'b0);
             read_at_short_reset(slot, 1'b1);
+        end
+        if (answered_places == 0) begin
+            bench_fail("D5: no reset place came after the core's answer");
         end
     endtask
 
