@@ -279,6 +279,29 @@ The names of the directed cases follow the row numbers.
        of age 10 is one lap of 256 ages old, from a store that has committed.
        The reference model retires a dispatch record when its age commits or
        is squashed, so such a record no longer counts.
+   * - R23
+     - Sign-off's mutant run of run 013 leaves one survivor in the load
+       queue: ``~first_free_onehot[i]`` stuck at 0 in the entry data select,
+       so that ``take1[i]`` becomes ``last_free_onehot[i] & ld1_valid``.
+     - none
+     - None, and the RTL is unchanged. The mutant changes no block output,
+       so no test can catch it. ``take1[i]`` drives only the port select of
+       entry *i*'s address, mask, age, PC and bypass registers, whose clock
+       gate opens on ``write[i]``, during a core reset and with ``scan_en``.
+       The two forms differ only when entry *i* is the last free entry but
+       not the first and ``ld1_valid`` is low, and ``write[i]`` is then low.
+       In normal operation the entry is not clocked. During a core reset (or
+       a scan shift, which sign-off holds off) it takes the ``ld0_`` fields
+       instead of the ``ld1_`` fields, but it is invalid after that edge, and
+       the next write loads all five fields from the port that took the
+       entry, where both forms agree. The fields of an invalid entry reach no
+       output. The store check's match needs ``entry_valid``, the oldest
+       select and the cycle-3 PC read follow that match, and
+       ``entry_remove``, which does differ for such an entry, is read by the
+       load check only at the entry that its own load wrote in the cycle
+       before.
+     - Kept as a survivor. Sign-off's proof of this mutant ended undecided at
+       its conflict limit.
 
 A second review of the plan gave five cases. Two of them had been found
 before, as R15 and R17, and their directed cases were added. Rows R20 to R22
