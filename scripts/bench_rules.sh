@@ -31,25 +31,52 @@ MODEL
 
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))') \
     || { echo "bench_rules: design.json unreadable"; exit 2; }
+
+# Each run lasts milliseconds, so the C++ is compiled without optimisation.
+# That takes the build from about four minutes to under one.
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module mdu_tb -j 4 --build-jobs 4 \
+    -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
     --Mdir "$out/obj" models/fakeram7_256x32.sv models/fakeram7_128x64.sv "$out/clock_gate_model.v" $files \
     > "$out/build.log" 2>&1 || { tail -n 20 "$out/build.log"; echo "bench_rules: the bench did not build"; exit 2; }
 
-missed=0
+# Cases side by side, four at most, each with its log and exit status
+run_case() {
+    timeout 300 "$out/obj/Vmdu_tb" +test=bad_input +case=$1 +period_ns=1.25 > "$out/$1.log" 2>&1
+    echo $? > "$out/$1.status"
+}
+
+running=0
 for case_name in $cases; do
-    timeout 300 "$out/obj/Vmdu_tb" +test=bad_input +case=$case_name +period_ns=1.25 > "$out/$case_name.log" 2>&1
-    status=$?
-    if [ $status -eq 124 ]; then
-        echo "bench_rules: $case_name timed out"
-        exit 2
+    rm -f "$out/$case_name.status"
+    run_case "$case_name" &
+    running=$((running + 1))
+    if [ $running -ge 4 ]; then
+        wait -n
+        running=$((running - 1))
     fi
-    if grep -q "^bad input $case_name: the reference model reports .*, as it must" "$out/$case_name.log" \
-       && grep -q "BENCH FAIL" "$out/$case_name.log"; then
+done
+wait
+
+# Verdicts in list order. A time-out, a crash or a missing status cannot pass.
+missed=0
+broken=0
+for case_name in $cases; do
+    status=$(cat "$out/$case_name.status" 2> /dev/null) || status=none
+    if [ "$status" = 124 ]; then
+        echo "bench_rules: $case_name timed out"
+        broken=$((broken + 1))
+    elif [ "$status" != 0 ]; then
+        echo "bench_rules: $case_name did not run to its end (exit $status)"
+        tail -n 5 "$out/$case_name.log"
+        broken=$((broken + 1))
+    elif grep -q "^bad input $case_name: the reference model reports .*, as it must" "$out/$case_name.log" \
+         && grep -q "BENCH FAIL" "$out/$case_name.log"; then
         echo "bench_rules: $case_name fails, as it must: $(grep -m1 "^bad input $case_name" "$out/$case_name.log")"
     else
-        echo "bench_rules: $case_name was not caught (exit $status)"
+        echo "bench_rules: $case_name was not caught"
         tail -n 5 "$out/$case_name.log"
         missed=$((missed + 1))
     fi
 done
+[ $broken -eq 0 ] || exit 2
 [ $missed -eq 0 ]
