@@ -38,9 +38,12 @@ set ::synth_input_driver     BUFx2_ASAP7_75t_L
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Aspect is width over height, so the wide side is horizontal
+# Outline fixed at RTL freeze: 6,868 um2 of cells with scan flops and
+# 2,849 um2 of macros at 46% and an aspect of 1.6 (width over height) gave
+# a 185.328 x 114.210 um core, 423 rows of 3,432 sites
 set ::core_utilization       46
-set ::core_aspect            1.6
+set ::core_rows              423
+set ::core_sites             3432
 set ::core_margin_um         2.0
 set ::keepout_width_um       20.0
 set ::keepout_height_um      15.0
@@ -112,10 +115,10 @@ set ::wns_target_ps          -62
 # Setup repair aims a little past zero to leave room for the clock tree
 set ::place_setup_margin_ps  20
 
-# Every input port but the clocks drives one buffer beside its pin, as the
-# electrical check of sign-off asks. The net from the pin to that buffer is
-# then held dont_touch, so that no later repair hangs logic on it or takes
-# the buffer away. LVT, because the ports feed the 610 ps cycle-1 compares.
+# Every signal port but the clocks meets one buffer beside its pin, as the
+# electrical check of sign-off asks. The net between pin and buffer is then
+# held dont_touch, so that no later repair hangs logic on it or takes the
+# buffer away. LVT, because the input ports feed the 610 ps cycle-1 compares.
 set ::port_buffer_cell       BUFx4_ASAP7_75t_L
 
 # repair_design works to these margins below the Liberty and SDC limits,
@@ -135,9 +138,18 @@ set ::corner_fast            FF
 # The kit's clock wire estimate is about 51 ohm/um, while M5 has 19
 set ::clock_wire_layer       M5
 
-# SRAM clock pins leave the tree builder, which would give them a macro
-# tree of their own, and join the register tree after it
-set ::sram_clock_pin         clk
+# Leaf drivers: each clock gate is cloned, and the ungated registers get
+# buffers, for groups of at most 16 sinks within a 30 um half-perimeter.
+# An ICGx2 then drives about 8 fF of pins and 6 fF of wire, which keeps the
+# clock-pin slew well under 60 ps at TT (derived in the specification's
+# clocking section). Each SRAM pin, 25 fF, has a BUFx8 of its own.
+set ::clock_leaf_net         clk
+set ::clock_trunk_nets       {clk hclk}
+set ::clock_gate_leaf_cell   ICGx4_ASAP7_75t_L
+set ::clock_leaf_buffer      BUFx4_ASAP7_75t_L
+set ::clock_sram_buffer      BUFx8_ASAP7_75t_L
+set ::clock_leaf_sinks       16
+set ::clock_leaf_span_um     40
 
 # Setup margin covers part of the step from placement estimates to routed
 # parasitics. Hold margin covers about 6 ps of flat timing at the top
@@ -150,16 +162,20 @@ set ::cts_hold_margin_ps     10
 set ::hold_guard_ps          40
 set ::port_branch_buffer     BUFx2_ASAP7_75t_R
 
-# The tree clocks the ungated commit and squash age registers about 70 ps
-# after the gated load queue entries that their allocation paths reach.
-# After the tree of run 012, 413 of the 451 failing endpoints started at
-# commit_age. Their clock pins move three buffer levels up, onto a BUFx16f
-# of their own, because the eight commit age registers lie far apart: two
-# levels and a BUFx8 gave -59.0 ps, three levels and a BUFx16f -34.3 ps
-# before repair.
-set ::skew_advance_registers {commit_age* squash_age*}
-set ::skew_advance_levels    3
+# Useful skew, each use with its reason:
+# - commit_age launches the allocation paths into the load queue entries,
+#   which missed by 13.6 ps after the tree with no skew, and has 400 ps to
+#   spare on its own inputs; its clock moves two buffer levels up.
+# - squash_age launches the squash mask into the same entries (-11.9 ps).
+#   It is a port register, so it moves one level only, to stay within the
+#   62.5 ps port-register skew.
+# - The load queue's oldest_entry captures the cycle-2 oldest-younger select
+#   (-27.2 ps) and launches paths with 725 ps to spare, so its clock comes
+#   one buffer later.
+set ::skew_advance           [setting_from_env SKEW_ADVANCE {commit_age* 2 squash_age* 1}]
 set ::skew_buffer_cell       BUFx16f_ASAP7_75t_L
+set ::skew_delay             [setting_from_env SKEW_DELAY {u_load_queue.oldest_entry*}]
+set ::skew_delay_cell        BUFx4_ASAP7_75t_L
 set ::scan_branch_buffer     BUFx2_ASAP7_75t_R
 
 # Setup repair takes the worst tenth of the failing endpoints. On all of
@@ -200,10 +216,17 @@ set ::route_wns_limit_ps     [setting_from_env ROUTE_WNS_LIMIT_PS -100]
 set ::eco_setup_margin_ps    0
 set ::eco_hold_margin_ps     5
 
+# Every failing endpoint, since only a few tens are left after routing
+set ::eco_repair_tns_pct     100
+
 # Sign-off holds clock-pin slew to 60 ps at typical. The stage aims below
 # it, since its extraction is the flow's own.
 set ::corner_typical         TT
 set ::eco_clock_slew_ps      50
+
+# Detailed route rounds, each after the wires of the nets that DRT-1231
+# named in the last one are destroyed
+set ::eco_route_rounds       6
 
 # ----------------------------------------------------------------------------
 # Finish

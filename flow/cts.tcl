@@ -26,115 +26,44 @@ set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
-# SRAM clock pins
+# Leaf drivers
 # ----------------------------------------------------------------------------
 
-# The tree builder puts the SRAMs on a macro tree of their own, which
-# clocks them well before the registers. Their pins are taken off the net
-# here and hung on the register tree once it is built.
-set sram_pins {}
-set free_registers {}
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        continue
-    }
-    set iterm [$inst findITerm $::sram_clock_pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "cts.tcl: [$inst getName] has no connected $::sram_clock_pin pin"
-    }
-    set clock_net [$iterm getNet]
-    foreach sink [$clock_net getITerms] {
-        set master [[$sink getInst] getMaster]
-        if {[$sink isInputSignal] && ![$master isBlock] && [$master getName] ne $::clock_gate_cell} {
-            lappend free_registers $sink
-        }
-    }
-    lappend sram_pins $iterm
-    $iterm disconnect
-}
-set free_registers [lsort -unique $free_registers]
-if {![llength $sram_pins] || ![llength $free_registers]} {
-    error "cts.tcl: found [llength $sram_pins] SRAM clock pins and [llength $free_registers] ungated registers beside them"
-}
-puts "cts.tcl: [llength $sram_pins] SRAM clock pins off the tree, [llength $free_registers] ungated registers on their net"
+source flow/clock_leaves.tcl
+clone_clock_gates $::clock_gate_cell $::clock_gate_leaf_cell \
+    $::clock_leaf_sinks $::clock_leaf_span_um $reports_dir/cts_clock_gates.txt
+drive_free_sinks [$block findNet $::clock_leaf_net] $::clock_leaf_buffer $::clock_sram_buffer \
+    $::clock_leaf_sinks $::clock_leaf_span_um $reports_dir/cts_clock_leaves.txt
+
+set_placement_padding -global -left $::place_pad_sites -right $::place_pad_sites
+detailed_placement
 
 # ----------------------------------------------------------------------------
-# Clock trees
+# Clock trunks
 # ----------------------------------------------------------------------------
 
+# Only the trunks are built. Below them every sink already has its one
+# leaf driver, so the builder neither balances sub-trees with delay
+# buffers nor pads leaves with dummy loads.
 clock_tree_synthesis \
     -buf_list $::cts_buffer_cells \
     -root_buf $::cts_root_buffer \
+    -clk_nets $::clock_trunk_nets \
     -sink_clustering_enable \
+    -no_insertion_delay \
+    -dont_use_dummy_load \
     -repair_clock_nets
-
-# ----------------------------------------------------------------------------
-# SRAMs onto the register tree
-# ----------------------------------------------------------------------------
-
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the
-# net that feeds the leaf buffer of the nearest ungated register. The
-# SRAM pin is 25 fF, which would slow a shared leaf by tens of ps.
-proc pin_location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        return [list [$box xCenter] [$box yCenter]]
-    }
-    return [list $x $y]
-}
-
-set sram_report [open $reports_dir/cts_sram_clocks.txt w]
-puts $sram_report [format "%-52s %11s  %-26s %s" sram distance_um leaf_buffer register]
-foreach iterm $sram_pins {
-    lassign [pin_location $iterm] sram_x sram_y
-    set nearest ""
-    set best_distance 0
-    foreach register $free_registers {
-        lassign [pin_location $register] x y
-        set distance [expr {abs($x - $sram_x) + abs($y - $sram_y)}]
-        if {$nearest eq "" || $distance < $best_distance} {
-            set nearest $register
-            set best_distance $distance
-        }
-    }
-
-    set leaf_net    [$nearest getNet]
-    set leaf_driver [$leaf_net getFirstOutput]
-    if {$leaf_driver eq "NULL"} {
-        error "cts.tcl: the clock net [$leaf_net getName] has no driver"
-    }
-    set leaf_buffer [$leaf_driver getInst]
-    set feed_net    ""
-    foreach input [$leaf_buffer getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            set feed_net [$input getNet]
-        }
-    }
-    if {$feed_net eq ""} {
-        error "cts.tcl: the leaf buffer [$leaf_buffer getName] has no input net"
-    }
-
-    set sram_name [[$iterm getInst] getName]
-    $iterm connect $feed_net
-    insert_buffer \
-        -buffer_cell [[$leaf_buffer getMaster] getName] \
-        -load_pins   [get_pins $sram_name/$::sram_clock_pin] \
-        -location    [list [expr {double($sram_x) / $dbu}] [expr {double($sram_y) / $dbu}]] \
-        -buffer_name clkbuf_sram \
-        -net_name    clknet_sram
-    puts $sram_report [format "%-52s %11.2f  %-26s %s" $sram_name [expr {double($best_distance) / $dbu}] \
-        [$leaf_buffer getName] [[$nearest getInst] getName]]
-}
-close $sram_report
 
 # ----------------------------------------------------------------------------
 # Useful skew
 # ----------------------------------------------------------------------------
 
 source flow/useful_skew.tcl
-foreach pattern $::skew_advance_registers {
-    advance_clock_sinks $pattern $::skew_advance_levels $reports_dir/cts_skew_[string trim $pattern *].txt
+foreach {pattern levels} $::skew_advance {
+    advance_clock_sinks $pattern $levels $reports_dir/cts_skew_[string trim $pattern *].txt
+}
+foreach pattern $::skew_delay {
+    delay_clock_sinks $pattern $::skew_delay_cell $reports_dir/cts_skew_[string trim $pattern *].txt
 }
 
 set_placement_padding -global -left $::place_pad_sites -right $::place_pad_sites

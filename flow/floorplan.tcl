@@ -65,8 +65,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_target [expr {($cell_area + $macro_area) * 100.0 / $::core_utilization}]
-
 foreach lib [[ord::get_db] getLibs] {
     set row_site [$lib findSite $::site]
     if {$row_site ne "NULL"} {
@@ -77,19 +75,17 @@ set site_width  [$row_site getWidth]
 set row_height  [$row_site getHeight]
 set margin      [snap_up [um $::core_margin_um] [um $::floorplan_grid_um]]
 
-# Die height h solves (aspect * h - 2m) (h - 2m) = core area
-set m       [expr {double($margin) / $dbu}]
-set aspect  $::core_aspect
-set b       [expr {2.0 * $m * ($aspect + 1.0)}]
-set c       [expr {4.0 * $m * $m - $core_target}]
-set die_h   [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-set rows        [expr {round(($die_h - 2.0 * $m) * $dbu / $row_height)}]
+# The outline was fixed at RTL freeze, from the cell and macro area at the
+# target utilization and the aspect ratio
+set rows        $::core_rows
+set sites       $::core_sites
 set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin}]
-set sites       [expr {round(($aspect * $die_height - 2 * $margin) / $site_width)}]
 set core_width  [expr {$sites * $site_width}]
+set die_height  [expr {$core_height + 2 * $margin}]
 set die_width   [expr {$core_width + 2 * $margin}]
+puts [format "floorplan.tcl: %.3f x %.3f um die, %.2f%% of the core in cells and macros" \
+    [expr {double($die_width) / $dbu}] [expr {double($die_height) / $dbu}] \
+    [expr {100.0 * ($cell_area + $macro_area) * $dbu * $dbu / (double($core_width) * $core_height)}]]
 
 initialize_floorplan \
     -site       $::site \

@@ -97,3 +97,50 @@ proc advance_clock_sinks {pattern levels report} {
     close $out
     puts "useful_skew.tcl: $pattern moved $levels levels up the tree in [dict size $groups] groups"
 }
+
+# Registers whose capture may come later than their leaf gives: their clock
+# pins move onto a buffer of their own below their leaf net, one group a
+# net, and the buffer is held dont_touch
+proc delay_clock_sinks {pattern buffer_cell report} {
+    set registers [get_cells -quiet $pattern]
+    if {![llength $registers]} {
+        error "useful_skew.tcl: no register matches $pattern"
+    }
+    set groups [dict create]
+    foreach register $registers {
+        set clock_pin [get_pins -quiet -of_objects $register -filter "lib_pin_name == CLK"]
+        if {![llength $clock_pin]} {
+            error "useful_skew.tcl: [get_full_name $register] has no CLK pin"
+        }
+        dict lappend groups [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+    }
+
+    set block [ord::get_db_block]
+    set dbu   [$block getDbUnitsPerMicron]
+    set out [open $report w]
+    puts $out [format "%-40s %9s  %s" leaf_net registers buffer]
+    dict for {net_name clock_pins} $groups {
+        set x 0.0
+        set y 0.0
+        foreach clock_pin $clock_pins {
+            set box [[[sta::sta_to_db_pin $clock_pin] getInst] getBBox]
+            set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+            set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+        }
+        set count [llength $clock_pins]
+        insert_buffer \
+            -buffer_cell $buffer_cell \
+            -load_pins   $clock_pins \
+            -location    [list [expr {$x / $count / $dbu}] [expr {$y / $count / $dbu}]] \
+            -buffer_name clkbuf_late \
+            -net_name    clknet_late
+        set clock_buffer [[[sta::sta_to_db_pin [lindex $clock_pins 0]] getNet] getFirstOutput]
+        if {$clock_buffer eq "NULL" || [[[$clock_buffer getInst] getMaster] getName] ne $buffer_cell} {
+            error "useful_skew.tcl: no clock buffer was inserted below $net_name"
+        }
+        [$clock_buffer getInst] setDoNotTouch 1
+        puts $out [format "%-40s %9d  %s %s" $net_name $count $buffer_cell [[$clock_buffer getInst] getName]]
+    }
+    close $out
+    puts "useful_skew.tcl: $pattern moved one buffer below its leaves in [dict size $groups] groups"
+}
