@@ -123,9 +123,9 @@ source flow/scan_stitch.tcl
 # Port buffers
 # ----------------------------------------------------------------------------
 
-# After the stitch, so that the scan_in ports get theirs too
+# After the stitch, so that the scan ports get theirs too
 source flow/port_buffers.tcl
-buffer_input_ports $::port_buffer_cell
+buffer_signal_ports $::port_buffer_cell
 
 # ----------------------------------------------------------------------------
 # Repair and legalization

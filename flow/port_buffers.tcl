@@ -1,16 +1,16 @@
 # ============================================================================
-# port_buffers.tcl : one buffer at each input port, and its report
+# port_buffers.tcl : one buffer at each signal port, and its report
 # ============================================================================
 
 # Sign-off's electrical check asks for a buffer or pad at each port that
-# switches. buffer_ports puts one buffer beside each input pin but the
-# clocks'. The pin's net then carries only that buffer and is held
-# dont_touch, so that hold repair, setup repair and their buffer removal
-# leave it as it is in every later stage; the database keeps the flag.
-proc buffer_input_ports {buffer_cell} {
-    buffer_ports -inputs -buffer_cell $buffer_cell
+# switches. buffer_ports puts one buffer beside each pin but the clocks'.
+# The pin's net then carries only that buffer and is held dont_touch, so
+# that hold repair, setup repair and their buffer removal leave it as it is
+# in every later stage; the database keeps the flag.
+proc buffer_signal_ports {buffer_cell} {
+    buffer_ports -inputs -outputs -buffer_cell $buffer_cell
     set held 0
-    foreach port [get_ports -filter "direction == input"] {
+    foreach port [get_ports -filter "direction == input || direction == output"] {
         if {[llength [get_clocks -quiet [get_full_name $port]]]} {
             continue
         }
@@ -21,10 +21,10 @@ proc buffer_input_ports {buffer_cell} {
         set_dont_touch $net
         incr held
     }
-    puts "port_buffers.tcl: $held input port nets held dont_touch behind their buffers"
+    puts "port_buffers.tcl: $held port nets held dont_touch beside their buffers"
 }
 
-# Lists the input ports, clocks aside, whose net reaches anything but one
+# Lists the signal ports, clocks aside, whose net meets anything but one
 # buffer. The stage logs carry the count; sign-off judges the ports.
 proc report_port_buffers {path} {
     set block [ord::get_db_block]
@@ -32,7 +32,7 @@ proc report_port_buffers {path} {
     set bare 0
     set total 0
     foreach bterm [$block getBTerms] {
-        if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"} {
+        if {[$bterm getIoType] ni {INPUT OUTPUT} || [$bterm getSigType] ne "SIGNAL"} {
             continue
         }
         if {[llength [get_clocks -quiet [$bterm getName]]]} {
@@ -47,11 +47,11 @@ proc report_port_buffers {path} {
             }
         }
         if {[llength $loads] != 1 || ![string match BUF* [lindex $loads 0]]} {
-            puts $out [format "%-24s %s" [$bterm getName] [join $loads " "]]
+            puts $out [format "%-24s %-6s %s" [$bterm getName] [$bterm getIoType] [join $loads " "]]
             incr bare
         }
     }
     close $out
-    puts "port_buffers.tcl: $bare of $total input ports reach logic other than one buffer"
+    puts "port_buffers.tcl: $bare of $total signal ports meet logic other than one buffer"
     return $bare
 }
