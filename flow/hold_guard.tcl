@@ -51,17 +51,48 @@ proc set_hold_guard {guard_ps report} {
     }
     # Clock nets carry no data slack and are never marked
     set guarded [lsort -unique $marked]
+    set branches [split_scan_loads $guarded]
     if {[llength $guarded]} {
         set_dont_touch $guarded
     }
     set out [open $report w]
     puts $out "hold guard: [llength $guarded] nets with setup slack below $guard_ps ps held during hold repair"
+    puts $out "scan branches: [llength $branches] held nets had their SI loads moved onto a buffer of their own"
+    foreach branch $branches {
+        puts $out "  $branch"
+    }
     foreach net $guarded {
         puts $out [get_full_name $net]
     }
     close $out
     puts "hold_guard.tcl: [llength $guarded] nets with setup slack below $guard_ps ps held during hold repair"
     return $guarded
+}
+
+# A held net that also feeds scan inputs would leave the hold misses of its
+# shift paths unrepaired. Its SI loads move onto a branch buffer, which is
+# not held: the shift path is never setup-critical in either mode, so hold
+# repair can delay it while the functional net stays fast.
+proc split_scan_loads {nets} {
+    set branches {}
+    foreach net $nets {
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set scan_loads [get_pins -quiet -of_objects $net -filter "direction == input && lib_pin_name == SI"]
+        if {![llength $scan_loads] || [llength $scan_loads] == [llength $loads]} {
+            continue
+        }
+        insert_buffer \
+            -buffer_cell $::scan_branch_buffer \
+            -load_pins   $scan_loads \
+            -buffer_name scan_branch \
+            -net_name    scan_branch_net
+        set branch [[[sta::sta_to_db_pin [lindex $scan_loads 0]] getNet] getFirstOutput]
+        if {$branch eq "NULL" || [[[$branch getInst] getMaster] getName] ne $::scan_branch_buffer} {
+            error "hold_guard.tcl: no scan branch was inserted on [get_full_name $net]"
+        }
+        lappend branches "[get_full_name $net] [[$branch getInst] getName] [llength $scan_loads]"
+    }
+    return $branches
 }
 
 proc release_hold_guard {guarded} {
