@@ -168,7 +168,7 @@ repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_m
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup \
     -setup_margin $::eco_setup_margin_ps \
-    -repair_tns   $::cts_repair_tns_pct \
+    -repair_tns   $::eco_repair_tns_pct \
     -verbose
 split_port_captures $::hold_guard_ps $reports_dir/eco_port_branches.txt
 set guarded [set_hold_guard $::hold_guard_ps $reports_dir/eco_hold_guard.txt]
@@ -219,21 +219,52 @@ global_route -end_incremental \
 # Detailed route of the changed nets
 # ----------------------------------------------------------------------------
 
-# The router can stop early with DRT-1231 (a pin without an access point)
-# on nets that the repair never touched. It then runs once more with every
-# signal net's wires destroyed and the global route kept as its guide.
-if {[catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]} {
-    puts "eco.tcl: detailed route stopped ($message), routing every signal net again"
-    foreach net [$block getNets] {
-        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
+# The router can stop with DRT-1231 (a pin without an access point) on a
+# net that the repair never touched, although pin access reports every pin
+# served. The wires of each net that it names are destroyed, and the route
+# runs again, a few times at most.
+proc named_pin_nets {text} {
+    set nets {}
+    foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set split [string last / $pin]
+        set inst_name [string range $pin 0 [expr {$split - 1}]]
+        set term_name [string range $pin [expr {$split + 1}] end]
+        set inst [$::block findInst $inst_name]
+        if {$inst eq "NULL"} {
+            set inst [$::block findInst [string map {\\ ""} $inst_name]]
         }
+        if {$inst eq "NULL"} {
+            error "eco.tcl: DRT-1231 names $pin, which is not in the database"
+        }
+        set net [[$inst findITerm $term_name] getNet]
+        if {$net ne "NULL"} {
+            lappend nets $net
+        }
+    }
+    return [lsort -unique $nets]
+}
+
+set route_rounds 0
+while 1 {
+    incr route_rounds
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} {
+        break
+    }
+    set nets [named_pin_nets $route_log]
+    if {![llength $nets] || $route_rounds >= $::eco_route_rounds} {
+        error "eco.tcl: detailed route stopped in round $route_rounds ($message)"
+    }
+    foreach net $nets {
+        puts "eco.tcl: DRT-1231 on [$net getName], its wires destroyed"
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1
+    incr changed [llength $nets]
 }
 
 set violations [drt::detailed_route_num_drvs]
@@ -247,6 +278,7 @@ write_eco_summary $reports_dir/eco.txt
 set summary [open $reports_dir/eco.txt a]
 puts $summary [format "%-28s %12d" nets_rerouted $changed]
 puts $summary [format "%-28s %12d" router_violations $violations]
+puts $summary [format "%-28s %12d" route_rounds $route_rounds]
 close $summary
 
 report_checks -path_delay max -scenes $::corner_slow -group_path_count 5 \
