@@ -36,6 +36,11 @@ KIT_INPUTS := $(sort $(foreach group,AO OA SIMPLE INVBUF SEQ,$(wildcard $(KIT)/l
 # A failing step prints the end of its log
 run_logged = $(1) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
+# The project's clock report on a stage's database: CLOCK_PARASITICS is
+# placement, global_route or a SPEF file
+clock_report = BUILD_DIR=$(BUILD_DIR) CLOCK_DB=$(1) CLOCK_PARASITICS=$(2) CLOCK_REPORT=$@ \
+               $(OPENROAD) scripts/clock_report.tcl > $(LOGS)/$(3).log 2>&1 || { tail -n 20 $(LOGS)/$(3).log; exit 1; }
+
 slvt_report = SLVT_INPUT=$(1) openroad -exit -no_init scripts/slvt_report.tcl > $@ 2>&1 \
               || { sed -n '/^SLVT report/,$$p' $@; exit 1; }; tail -n 1 $@
 
@@ -110,7 +115,7 @@ $(BUILD_DIR)/3_place.odb: $(STAMPS)/place.inputs.sha
 # Clock tree
 # ----------------------------------------------------------------------------
 
-cts: $(REPORTS)/cts_slvt.txt
+cts: $(REPORTS)/cts_slvt.txt $(REPORTS)/cts_clock.txt
 
 $(STAMPS)/cts.inputs.sha: $(BUILD_DIR)/3_place.odb FORCE
 	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) "Clock tree" \
@@ -123,11 +128,19 @@ $(BUILD_DIR)/4_cts.odb: $(STAMPS)/cts.inputs.sha
 $(REPORTS)/cts_slvt.txt: $(BUILD_DIR)/4_cts.odb scripts/slvt_report.tcl
 	@$(call slvt_report,$<)
 
+CLOCK_SCRIPTS := scripts/clock_report.tcl scripts/report_load.tcl
+
+$(REPORTS)/cts_clock.txt: $(BUILD_DIR)/4_cts.odb $(CLOCK_SCRIPTS)
+	@$(call clock_report,$<,placement,cts_clock)
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
 
-grt: $(BUILD_DIR)/5_1_grt.odb
+grt: $(BUILD_DIR)/5_1_grt.odb $(REPORTS)/grt_clock.txt
+
+$(REPORTS)/grt_clock.txt: $(BUILD_DIR)/5_1_grt.odb $(CLOCK_SCRIPTS)
+	@$(call clock_report,$<,global_route,grt_clock)
 
 $(STAMPS)/grt.inputs.sha: $(REPORTS)/cts_slvt.txt FORCE
 	@$(STAMP) $@ -s THREADS=$(THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) Routing \
@@ -173,7 +186,7 @@ $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
 # Finish and GDS
 # ----------------------------------------------------------------------------
 
-finish: $(REPORTS)/final_slvt.txt
+finish: $(REPORTS)/final_slvt.txt $(REPORTS)/final_clock.txt
 
 # ECO=1 finishes the database of the ECO stage, ECO=0 the routed database as
 # it is. The default stays 0 until the ECO stage's detailed route converges,
@@ -194,6 +207,9 @@ $(BUILD_DIR)/6_final.odb: $(STAMPS)/finish.inputs.sha
 
 $(REPORTS)/final_slvt.txt: $(BUILD_DIR)/6_final.odb scripts/slvt_report.tcl
 	@$(call slvt_report,$<)
+
+$(REPORTS)/final_clock.txt: $(BUILD_DIR)/6_final.odb $(CLOCK_SCRIPTS)
+	@$(call clock_report,$<,$(BUILD_DIR)/6_final.spef,final_clock)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
