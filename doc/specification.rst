@@ -398,6 +398,61 @@ chain mixes clock domains. Scan flip-flops are swapped in and the chains
 stitched after placement. Every clock gate takes ``scan_en`` on its test
 enable.
 
+6.4 Clock distribution
+----------------------
+
+Every ``clk`` sink hangs exactly one leaf driver below a balanced trunk. A
+leaf driver is a clock gate, an ungated leaf buffer, or the buffer of one
+SRAM. The trunk is built to the leaf drivers' inputs only, so no branch needs
+delay buffers or dummy loads to match another, and the gated and ungated
+registers reach the same depth. ``hclk`` has 164 ungated registers and no
+gates, and its tree is built as usual.
+
+The gate that the RTL gives each entry drives registers spread over up to
+137 um, since the entry's bits sit beside the logic that reads them. Before
+the tree is built, each gate's registers are split into groups by location,
+and the gate is cloned once for each group and placed at the group's centre.
+The leaf rules below bound the load of one leaf driver.
+
+===================================== =========================== ===========
+Rule                                  Basis                       Value
+===================================== =========================== ===========
+sinks per leaf driver                 0.49 fF each                16 at most
+span of a leaf group (half-perimeter) about 12 fF of wire           40 um
+load of a leaf driver                 8 fF of pins and 12 of wire 20 fF
+clock gate                            41 ps slew, 32 ps at TT     ICGx4
+ungated leaf buffer                   44 ps slew, 38 ps at TT     BUFx4
+SRAM clock buffer, one 25 fF pin      29 ps slew at TT            BUFx8
+===================================== =========================== ===========
+
+The leaf slews leave 15 ps to the 60 ps clock-pin slew limit at TT for the
+step from estimated to extracted wires. The ICGx4 and the BUFx4 differ by
+about 6 ps at the same load, which is the skew that the leaf level adds.
+
+The targets below follow. The port budgets of section 5 count from the mean
+register arrival, and sign-off bounds each port register's offset from it at
+62.5 ps, 5% of the period. The skew of the leaf level and the trunk together
+is held well inside that, so that the offset is left for chosen useful skew.
+The insertion delay follows from the trunk's depth across the core (five
+levels of about 37 ps at SS) and one leaf level. Every ps of it costs 0.1 ps
+of cycle on paths whose clocks share only the root, through the 5% derate on
+each side.
+
+================================================ ========== ==========
+Target                                           SS         FF
+================================================ ========== ==========
+``clk`` skew, registers and SRAMs, no derate     50 ps      35 ps
+``clk`` insertion delay, mean                    300 ps     180 ps
+clock-pin slew (TT)                              60 ps
+================================================ ========== ==========
+
+Useful skew is allowed within the port-register skew. Each use is listed in
+the flow configuration with its reason: the commit and squash age registers
+are clocked two and one buffer levels early, because they launch the
+allocation paths into the load queue entries, and the load queue's
+``oldest_entry`` registers are clocked one buffer late, because they capture
+the cycle-2 oldest-younger select and launch paths with over 700 ps to spare.
+
 7 Floorplan
 ===========
 
@@ -427,8 +482,9 @@ utilization, 9,549 / 20,771                            46.0%
 ====================================================== ==============================
 
 Clock tree, repair and hold buffers and the scan flip-flops raise the
-utilization after synthesis. The floorplan script repeats this arithmetic on
-the synthesized netlist. The outline is fixed at RTL freeze.
+utilization after synthesis. The outline is fixed at RTL freeze, so the
+floorplan script takes the rows and sites from the flow configuration and
+only reports the utilization of the netlist on them.
 
 The RTL was frozen at ``ENTRIES`` = 30. The table below gives the figures of
 the frozen netlist and the outline that the floorplan script derived from it
