@@ -151,10 +151,12 @@ set ::clock_sram_buffer      BUFx8_ASAP7_75t_L
 set ::clock_leaf_sinks       16
 set ::clock_leaf_span_um     40
 
-# Setup margin covers part of the step from placement estimates to routed
-# parasitics. Hold margin covers about 6 ps of flat timing at the top
-# against the block alone and a few ps from estimates to extraction.
-set ::cts_setup_margin_ps    10
+# Margins from run 013's correlation with sign-off. Setup read -11.7 ps
+# after the tree and -23.1 ps at sign-off, so the tree's estimate is 11 ps
+# optimistic. Hold margin covers about 6 ps of flat timing at the top
+# against the block alone, and the 6 ps by which global route read hold
+# better than sign-off.
+set ::cts_setup_margin_ps    15
 set ::cts_hold_margin_ps     10
 
 # Nets with less setup slack than this at the slow corner are kept out of
@@ -199,10 +201,12 @@ set ::top_supply_layer       M9
 # More is kept back low, so that long nets climb.
 set ::route_layer_adjustments {M2 0.60 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 
-# Repair on global-route parasitics keeps the clock tree stage's hold
-# margin and a smaller setup margin, since only extraction is left
-set ::grt_setup_margin_ps    5
-set ::grt_hold_margin_ps     10
+# Global route read setup 16 ps worse and hold 6 ps better than sign-off
+# (-39.5 against -23.1 ps, and -7.4 against -13.0 ps at FF, run 013), so
+# its setup repair takes no margin and its hold repair 6 ps more than the
+# tree's
+set ::grt_setup_margin_ps    0
+set ::grt_hold_margin_ps     16
 
 # Detailed routing starts only on a global route without overflow and with
 # setup slack at the slow corner no worse than this
@@ -227,6 +231,9 @@ set ::eco_clock_slew_ps      50
 # Detailed route rounds, each after the wires of the nets that DRT-1231
 # named in the last one are destroyed
 set ::eco_route_rounds       6
+
+# Pins whose nets are routed again in every round
+set ::eco_reroute_pins       {SE}
 
 # ----------------------------------------------------------------------------
 # Finish
