@@ -429,7 +429,9 @@ The leaf slews leave 15 ps to the 60 ps clock-pin slew limit at TT for the
 step from estimated to extracted wires. The ICGx4 and the BUFx4 differ by
 about 6 ps at the same load, which is the skew that the leaf level adds.
 
-The targets below follow. The port budgets of section 5 count from the mean
+The targets below follow. Skew is taken over the balanced sinks, which are
+every register and SRAM but the useful-skew registers listed at the end of
+this section, and over each sink's mean of early and late arrival. The port budgets of section 5 count from the mean
 register arrival, and sign-off bounds each port register's offset from it at
 62.5 ps, 5% of the period. The skew of the leaf level and the trunk together
 is held well inside that, so that the offset is left for chosen useful skew.
@@ -441,7 +443,7 @@ each side.
 ================================================ ========== ==========
 Target                                           SS         FF
 ================================================ ========== ==========
-``clk`` skew, registers and SRAMs, no derate     50 ps      35 ps
+``clk`` skew, balanced sinks                     50 ps      35 ps
 ``clk`` insertion delay, mean                    300 ps     180 ps
 clock-pin slew (TT)                              60 ps
 ================================================ ========== ==========

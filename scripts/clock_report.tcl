@@ -161,12 +161,28 @@ puts $report ""
 # Insertion delay by group
 # ----------------------------------------------------------------------------
 
+# Registers that the flow clocks early or late on purpose are counted
+# apart, so that the balanced group shows the tree's own skew
+set skewed [dict create]
+foreach pattern [concat [dict keys $::skew_advance] $::skew_delay] {
+    foreach cell [get_cells -quiet $pattern] {
+        foreach pin [get_pins -quiet -of_objects $cell -filter "lib_pin_name == CLK"] {
+            dict set skewed [get_full_name $pin] 1
+        }
+    }
+}
+
 foreach clock $clocks {
     set sinks [dict get $networks $clock sinks]
     foreach corner $slow_fast {
-        foreach {group members} {ungated ungated gated gated registers {ungated gated} sram sram all {ungated gated sram}} {
+        foreach {group members} {ungated ungated gated gated registers {ungated gated} sram sram all {ungated gated sram}
+                                 balanced {ungated gated sram} useful_skew {ungated gated}} {
             set values {}
             dict for {pin entry} $sinks {
+                set chosen [dict exists $skewed [get_full_name $pin]]
+                if {($group eq "balanced" && $chosen) || ($group eq "useful_skew" && !$chosen)} {
+                    continue
+                }
                 if {[lindex $entry 0] in $members} {
                     set times [dict get $arrivals $clock $pin]
                     lappend values [expr {([dict get $times [list $corner min]] + \
