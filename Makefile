@@ -189,9 +189,8 @@ $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
 finish: $(REPORTS)/final_slvt.txt $(REPORTS)/final_clock.txt
 
 # ECO=1 finishes the database of the ECO stage, ECO=0 the routed database as
-# it is. The default stays 0 until the ECO stage's detailed route converges,
-# since it diverged in run 013.
-ECO := 0
+# it is
+ECO := 1
 ifeq ($(ECO),1)
 FINISH_FROM := 5_3_eco
 else
@@ -223,6 +222,13 @@ VIEW_FILES   := $(VIEWS)/mdu.lef $(VIEWS)/mdu.v $(VIEWS)/mdu.pins \
 
 .PHONY: views
 views: $(VIEW_FILES)
+
+# The timing models against the port budgets and sign-off's port slacks.
+# Differences are reported (exit 1), and an unreadable view fails (exit 2).
+.PHONY: views-compare
+views-compare: $(VIEW_FILES)
+	@python3 scripts/compare_views.py $(VIEWS) build/signoff/mdu > $(REPORTS)/views_compare.txt 2>&1; \
+	status=$$?; tail -n 12 $(REPORTS)/views_compare.txt; [ $$status -le 1 ]
 
 $(VIEWS)/mdu.lef: $(REPORTS)/final_slvt.txt flow/views_abstract.tcl
 	@mkdir -p $(VIEWS)
@@ -365,7 +371,7 @@ FINAL_CHECKS := $(BUILD_DIR)/final_checks
 # the main figures
 SIGNOFF_FLAGS :=
 
-signoff: finish
+signoff: finish views
 	@mkdir -p $(FINAL_CHECKS); failed=0; \
 	signoff run signoff/mdu.toml $(SIGNOFF_FLAGS) || failed=1; \
 	CHECK_PLACED=$(BUILD_DIR)/6_final.odb openroad -exit -no_init scripts/check_floorplan.tcl \
@@ -377,7 +383,8 @@ signoff: finish
 	python3 scripts/reset_xcheck.py --rtl rtl --models models --out $(FINAL_CHECKS)/xcheck \
 	    > $(FINAL_CHECKS)/xcheck.txt 2>&1 || failed=1; \
 	tail -n 1 $(FINAL_CHECKS)/xcheck.txt; \
-	for stage in synth cts route final; do echo "SLVT after $$stage: $$(tail -n 1 $(REPORTS)/$${stage}_slvt.txt)"; done; \
+	for stage in synth cts route $(if $(filter 1,$(ECO)),eco) final; do \
+	    echo "SLVT after $$stage: $$(tail -n 1 $(REPORTS)/$${stage}_slvt.txt)"; done; \
 	grep -q 'PASS$$' $(REPORTS)/final_slvt.txt || failed=1; \
 	if [ $$failed -ne 0 ]; then echo "make signoff: a part failed, see above"; exit 1; fi
 

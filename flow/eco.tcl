@@ -212,6 +212,27 @@ foreach net [$block getNets] {
 }
 puts "eco.tcl: $changed nets changed and lose their detailed route"
 
+# Scan-enable nets are routed again whole. Their SE pins on the store
+# address entries lost access in every detailed route on a reloaded
+# database (DRT-1231), one net a round.
+set rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in $::eco_reroute_pins} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr rerouted
+            }
+            break
+        }
+    }
+}
+puts "eco.tcl: $rerouted nets with $::eco_reroute_pins pins lose their detailed route"
+
 global_route -end_incremental \
     -congestion_report_file $reports_dir/eco_congestion.rpt
 
