@@ -32,7 +32,13 @@ foreach pattern $::dont_use {
 }
 source $::rc_tcl
 set_wire_rc -clock -layer $::clock_wire_layer
+
+# scan_en stays free, so that repair_design sees the slew of the scan-enable
+# nets: with the mode's constant it skips them, and sign-off found 828 SE
+# pins over the slew limit on the routed database of run 014, most at clock
+# gate clones
 set ::clock_tree_built 1
+set ::scan_en_free 1
 read_sdc $::sdc_func
 
 set block [ord::get_db_block]
@@ -302,10 +308,13 @@ puts $summary [format "%-28s %12d" router_violations $violations]
 puts $summary [format "%-28s %12d" route_rounds $route_rounds]
 close $summary
 
+set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -scenes $::corner_slow -group_path_count 5 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports_dir/eco_setup.txt
 report_checks -path_delay min -scenes $::corner_fast -group_path_count 5 \
     -format full_clock_expanded -digits 1 > $reports_dir/eco_hold.txt
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco_electrical.txt
 report_design_area
 
 # ----------------------------------------------------------------------------
