@@ -225,6 +225,15 @@ views: $(VIEW_FILES)
 
 # The timing models against the port budgets and sign-off's port slacks.
 # Differences are reported (exit 1), and an unreadable view fails (exit 2).
+# TT power of the sign-off workload by group, from sign-off's activity
+.PHONY: power-split
+power-split: $(REPORTS)/final_slvt.txt
+	@BUILD_DIR=$(BUILD_DIR) POWER_DB=$(BUILD_DIR)/6_final.odb POWER_PARASITICS=$(BUILD_DIR)/6_final.spef \
+	    POWER_ACTIVITY=build/signoff/mdu/activity/activity.tcl POWER_REPORT=$(REPORTS)/power_split.txt \
+	    $(OPENROAD) scripts/power_split.tcl > $(LOGS)/power_split.log 2>&1 \
+	    || { tail -n 20 $(LOGS)/power_split.log; exit 1; }
+	@cat $(REPORTS)/power_split.txt
+
 .PHONY: views-compare
 views-compare: $(VIEW_FILES)
 	@python3 scripts/compare_views.py $(VIEWS) build/signoff/mdu > $(REPORTS)/views_compare.txt 2>&1; \

@@ -235,6 +235,14 @@ set ::eco_route_rounds       6
 # Pins whose nets are routed again in every round
 set ::eco_reroute_pins       {SE}
 
+# Scan-enable nets with an SE pin over this slew at SS are split, onto
+# buffers that scan shift alone times (4 ns port budget)
+set ::eco_scan_enable_slew_ps 250
+set ::eco_scan_enable_buffer BUFx4_ASAP7_75t_R
+
+# Rounds of hold mending, each over every failing endpoint
+set ::eco_hold_rounds        3
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

@@ -4,7 +4,6 @@
 
 source flow/config.tcl
 source $::tech_vars
-source flow/hold_guard.tcl
 set_thread_count $::threads
 
 set reports_dir $::build_dir/reports
@@ -116,9 +115,9 @@ global_route -start_incremental
 # Clock pins over the typical-corner limit are moved onto a buffer of their
 # own beside them. In run 011 they were leaf pins of the store address
 # buffer's gated entries, far from their leaf buffer.
-proc clock_pin_slew {pin} {
+proc pin_slew {pin corner} {
     sta::redirect_string_begin
-    report_slews -scenes $::corner_typical $pin
+    report_slews -scenes $corner $pin
     set text [sta::redirect_string_end]
     if {![regexp {\^ [0-9.]+:([0-9.]+) v [0-9.]+:([0-9.]+)} $text -> rise fall]} {
         error "eco.tcl: no slew read for [get_full_name $pin]: $text"
@@ -131,7 +130,7 @@ set clock_nets [dict create]
 set clock_pins 0
 foreach pin [get_pins -hierarchical */CLK] {
     incr clock_pins
-    set slew [clock_pin_slew $pin]
+    set slew [pin_slew $pin $::corner_typical]
     if {$slew > $::eco_clock_slew_ps} {
         set net [get_nets -of_objects $pin]
         dict set clock_nets [get_full_name $net] [sta::sta_to_db_net $net]
@@ -167,6 +166,51 @@ dict for {net_name entries} $over {
 close $report
 puts "eco.tcl: [dict size $over] clock nets had pins over $::eco_clock_slew_ps ps at $::corner_typical"
 
+# Scan-enable nets over the slew limit are split by location, each group of
+# SE loads onto a buffer of its own, as the clock leaves are. repair_design
+# leaves them (RSZ-0075): on run 014's routed database one net reached 114
+# SE pins across the store data entries, 847 ps at SS, since the clock gate
+# clones joined it.
+source flow/clock_leaves.tcl
+set scan_nets [dict create]
+foreach pin [get_pins -hierarchical */SE] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+        continue
+    }
+    dict lappend scan_nets [get_full_name $net] $pin
+}
+set dbu [$block getDbUnitsPerMicron]
+set split_nets 0
+set scan_buffers 0
+set report [open $reports_dir/eco_scan_enable.txt w]
+puts $report "scan-enable nets with SE pins over $::eco_scan_enable_slew_ps ps at $::corner_slow"
+dict for {net_name pins} $scan_nets {
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [pin_slew $pin $::corner_slow])}]
+    }
+    if {$worst <= $::eco_scan_enable_slew_ps} {
+        continue
+    }
+    set points [lmap pin $pins {concat [list $pin] [sink_point [sta::sta_to_db_pin $pin]]}]
+    set groups [split_sinks $points $::clock_leaf_sinks [expr {round($::clock_leaf_span_um * $dbu)}]]
+    foreach group $groups {
+        lassign [centre_of $group] x y
+        insert_buffer \
+            -buffer_cell $::eco_scan_enable_buffer \
+            -load_pins   [lmap point $group {lindex $point 0}] \
+            -location    [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name scan_enable_split \
+            -net_name    scan_enable_net
+        incr scan_buffers
+    }
+    puts $report [format "  %-24s %4d pins %7.1f ps  %3d buffers" $net_name [llength $pins] $worst [llength $groups]]
+    incr split_nets
+}
+close $report
+puts "eco.tcl: $split_nets scan-enable nets split onto $scan_buffers buffers"
+
 # Slew and capacitance first, on the extracted parasitics. Run 011 had 121
 # pins over the slew limit after routing, which the estimates had hidden.
 repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
@@ -176,13 +220,47 @@ repair_timing -setup \
     -setup_margin $::eco_setup_margin_ps \
     -repair_tns   $::eco_repair_tns_pct \
     -verbose
-split_port_captures $::hold_guard_ps $reports_dir/eco_port_branches.txt
-set guarded [set_hold_guard $::hold_guard_ps $reports_dir/eco_hold_guard.txt]
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold \
-    -hold_margin $::eco_hold_margin_ps \
-    -verbose
-release_hold_guard $guarded
+
+# Hold misses are mended one endpoint at a time, with a delay buffer in
+# front of the failing pin. On run 014's routed database repair_timing
+# -hold strung eleven BUFx2 on the sd_data[16] port captures and took setup
+# from -15.3 to -137.9 ps. An endpoint with little setup slack is left and
+# listed.
+proc mend_hold_endpoints {margin_ps setup_guard_ps rounds report} {
+    set out [open $report w]
+    set inserted 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max [expr {$margin_ps - 0.001}] -sort_by_slack]
+        set endpoints {}
+        foreach path $paths {
+            lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
+        }
+        if {![llength $endpoints]} {
+            break
+        }
+        foreach endpoint $endpoints {
+            lassign $endpoint pin slack
+            set setup [get_property $pin slack_max]
+            if {$setup ne "INF" && $setup < $setup_guard_ps} {
+                puts $out [format "round %d  %-60s hold %7.1f ps, left: setup %7.1f ps" $round \
+                    [get_full_name $pin] $slack $setup]
+                continue
+            }
+            insert_buffer \
+                -buffer_cell $::hold_buffer_cell \
+                -load_pins   $pin \
+                -buffer_name hold_mend \
+                -net_name    hold_mend_net
+            incr inserted
+            puts $out [format "round %d  %-60s hold %7.1f ps, setup %7.1f ps" $round [get_full_name $pin] $slack $setup]
+        }
+    }
+    close $out
+    puts "eco.tcl: $inserted hold buffers put in front of failing endpoints"
+}
+mend_hold_endpoints $::eco_hold_margin_ps $::hold_guard_ps $::eco_hold_rounds $reports_dir/eco_hold_mend.txt
 
 set locked {}
 foreach inst [$block getInsts] {

@@ -26,8 +26,13 @@ def parse_arguments():
 # Via references in the DEF
 # ----------------------------------------------------------------------------
 
-# A name right after a point of a route is a via, whether the DEF or a LEF
-# defines it, so the count does not depend on the LEFs that were found
+# Each name after a point of a route is a via, whether the DEF or a LEF
+# defines it, so the count does not depend on the LEFs that were found. A
+# point can carry a stack of vias, as the ECO stage's router writes them
+# ("( x y ) VIA23 VIA12").
+KEYWORDS = {"NEW", "RECT", "VIRTUAL", "N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+
+
 def def_via_counts(def_file):
     with open(def_file) as source:
         text = source.read()
@@ -36,8 +41,15 @@ def def_via_counts(def_file):
         body = re.search(rf"^{section} \d+ ;(.*?)^END {section}", text, re.S | re.M)
         if not body:
             continue
-        for name in re.findall(r"\)\s+(?:MASK\s+\d+\s+)?([A-Za-z_][\w\[\]]*)", body.group(1)):
-            if name not in ("NEW", "RECT", "VIRTUAL", "MASK"):
+        for names in re.findall(r"\)((?:\s+(?:MASK\s+\d+\s+)?[A-Za-z_][\w\[\]]*)+)", body.group(1)):
+            tokens = names.split()
+            while tokens:
+                name = tokens.pop(0)
+                if name == "MASK" and tokens:
+                    tokens.pop(0)
+                    continue
+                if name in KEYWORDS:
+                    break
                 counts[name] += 1
     return counts
 
