@@ -112,3 +112,149 @@ store address entries. Setup repair after hold repair had sized the port
 buffer up to BUFx6f, and the net's setup slack (57 ps) was above the hold
 guard, so the port-capture split had left it alone. Hold repair at global
 route fixed all but one endpoint.
+
+5 Detailed route
+================
+
+Detailed routing (14 threads) ended with no violation in 35 minutes, against
+80 in run 013, with 467.9 mm of wire and 656,753 vias. Its passes are listed
+below (``logs/route.log``).
+
+====== ============
+Pass   Violations
+====== ============
+0      16,430
+1      2,741
+2      2,216
+3      28
+4      2
+5      2
+6      0
+====== ============
+
+On the flow's own extraction the routed database read -15.3 ps of setup at SS
+(TNS -0.09 ns) and -10.9 ps of hold at FF on one endpoint, and no clock pin
+over 50 ps at TT (``reports/eco_before.txt``).
+
+6 ECO stage
+===========
+
+The ECO stage ran three times on the routed database. Its detailed route
+converged each time, in one round, with no DRT-1231 and no violation, once
+the scan-enable nets were routed again whole. Its repairs did not serve,
+and its GDS cannot be signed off.
+
+- The first run, with ``repair_timing -hold``, strung eleven BUFx2 on the
+  ``sd_data[16]`` port captures and read -137.9 ps of setup afterwards.
+  Its end was also lost, because ``eco.tcl`` was edited while the stage ran
+  and OpenROAD reads a script as it goes (``invalid command name
+  "digits"``).
+- Sign-off on the routed database found 828 pins over the slew limit, all
+  on scan-enable nets, worst 847 ps at the SE pins of clock gate clones.
+  The stages after the clock tree repair slew with ``scan_en`` held at 0,
+  which hides these nets, and leaving ``scan_en`` free in the ECO stage was
+  not enough, because ``repair_design`` did not buffer them (RSZ-0075).
+- The third run split 17 scan-enable nets onto 268 buffers by location and
+  mended hold with one buffer in front of each failing endpoint (89 in three
+  rounds). One endpoint was left, ``u_load_queue.entry_addr[118]``, whose
+  setup slack of 33 ps is under the 40 ps guard. Setup read -42.2 ps
+  (TNS -0.21 ns) after the route, worst ``u_load_check1.search_match[25]``
+  to ``fwd1_hit``, whose nets the setup repair had sized and cloned on
+  estimated wires. Sign-off of that database gave 7 pins over the slew limit
+  (386 ps at split buffers, whose driver still spans 144 um), and failed DRC
+  and LVS.
+
+The DRC and LVS failures come from the via stacks that the ECO router
+writes (``( x y ) VIA23 VIA12``, 46,659 of them, none in run 013's DEF).
+KLayout streams them with 13,989 V1 enclosure markers (V1.M2.EN.2), 979 M3
+corner-spacing markers, and 13 M2 shapes of the database missing from the
+GDS. Joined paths in the stream changed nothing. The finish stage's own GDS
+check had also counted only the first via of a stack, and now counts each
+(709,850 in both the DEF and the GDS of the ECO database).
+
+Because of this the final database of run 014 is the routed one again
+(``ECO=0``). Two changes to the stage were written but not run and are not
+in the flow: a second level of buffers above each scan-enable split, and
+setup repair by sizing only.
+
+7 Sign-off
+==========
+
+``make signoff ECO=0 SIGNOFF_FLAGS=--record`` finished the routed database,
+built the views and ran the command and the project's own checks. The
+verdict line::
+
+    SIGNOFF OPEN mdu (not signed off): 26 passed; open: slack, electrical;
+    not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+DRC, LVS, equivalence (with the cloned gates), gate simulation, clocks,
+power, IR and the goals pass. The scan shift simulation, the reset X-check,
+the floorplan check (the load queue's position open on the pending list) and
+the SLVT report (0 after synthesis, the clock tree, routing and finish) pass.
+A later ``make finish ECO=0`` found every stage's stamp unchanged, so the
+committed flow rebuilds this database. The figures against run 013 are
+listed below.
+
+=============================== ==================== ====================
+Figure, sign-off                Run 013              Run 014
+=============================== ==================== ====================
+setup WNS at SS                 -23.1 ps, 36 ends    -15.3 ps, 15 ends
+setup TNS at SS                 -0.29 ns             -0.11 ns
+hold WNS at FF                  -13.0 ps, 7 ends     -7.4 ps, 1 end
+clocks group                    open                 pass
+clock-pin slew at TT, worst     79.5 ps              43.0 ps
+port-register skew, worst       63.2 ps              51.4 ps
+slew, pins over 320 ps at SS    8                    828 (scan enable)
+ports without a buffer          13 outputs           none
+clk skew, SS and FF             95.4 and 65.4 ps     54.3 and 35.9 ps
+clk mean insertion, SS and FF   285.8 and 172.8 ps   267.3 and 162.8 ps
+clock buffers and inverters     1,807                566
+clock gates                     93                   860
+hold buffers, all kinds         5,051                4,022
+cells, routed                   51,593               50,438
+cell area                       7,862 um2            7,772 um2
+power (TT, workload)            37.96 mW             38.68 mW
+=============================== ==================== ====================
+
+Run 013's skew is over every register, and run 014's over the balanced
+sinks, the useful-skew registers apart. The balanced skew misses the
+specification's targets of 50 and 35 ps by 4.3
+and 0.9 ps. The hold buffers came down from 4,625 to 1,678 at the clock tree,
+but global route added 2,105 more at its new hold margin of 16 ps (RSZ-0064,
+the one port capture it could not mend), so the total fell by a fifth only.
+
+8 Power split
+=============
+
+``make power-split`` gave the workload's power at TT by group, from the
+same activity as sign-off, without the SRAM top-up of the limits (3.76 mW).
+
+====================== =========== ===========
+Group                  Run 013     Run 014
+====================== =========== ===========
+macros                 18.247 mW   18.247 mW
+clock network          3.409 mW    4.056 mW
+registers              4.194 mW    4.214 mW
+combinational          8.355 mW    8.405 mW
+of which hold buffers  0.406 mW    0.397 mW
+total                  34.205 mW   34.922 mW
+====================== =========== ===========
+
+With the top-up the macros take 22.0 mW, as row R10 of the design review
+expected. The Liberty views charge each SRAM 1.345 pJ on every clock edge
+whatever its enable, so all eight read 2.28 mW although the violation banks
+are enabled 3.5% of the time. The clock network rose by 0.65 mW, because
+860 gate clones now switch where 93 gates and their sub-trees did.
+
+9 Next
+======
+
+- Repair slew on the scan-enable nets where they are built: in the clock tree
+  stage after the gates are cloned, with ``scan_en`` free, and at global route.
+- Make the ECO stage's GDS clean: find why the stacked vias of its route
+  stream with V1 enclosure faults, then run it with the second level of
+  scan-enable buffers and setup repair by sizing only.
+- Hold at the ``ld0_addr[10]`` capture into ``entry_addr[118]``, whose 33 ps
+  of setup slack is under the hold guard.
+- A hold margin at global route that does not add 2,105 buffers.
+- The release run from a clean checkout.

@@ -29,7 +29,7 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 013   route, ECO, sign-off      sign-off    -23.1      -0.29      -13.0     0          0      51,585          7,862
 014a  leaf drivers, ICGx2       clock tree  -30.0      -0.65      -0.7      --         --     --              --
 014b  leaf drivers, ICGx4       clock tree  -27.2      -0.42      -1.0      --         --     --              --
-014   leaf drivers, full flow   global rt.  -24.8      -0.23      -7.5      0          --     48,047          --
+014   leaf drivers, sign-off    sign-off    -15.3      -0.11      -7.4      0          0      50,438          7,772
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use
