@@ -245,7 +245,7 @@ $(VIEWS)/mdu.lef: $(REPORTS)/final_slvt.txt flow/views_abstract.tcl
 	@mkdir -p $(VIEWS)
 	$(call run_logged,$(OPENROAD) flow/views_abstract.tcl,views_abstract)
 
-# One corner a session, so that each model keeps its own clock-to-output
+# One corner a process, so that each model keeps its own clock-to-output
 $(VIEWS)/mdu_%.lib $(VIEWS)/mdu_%.spef: $(REPORTS)/final_slvt.txt flow/views_corner.tcl $(FLOW_SDC)
 	@mkdir -p $(VIEWS)
 	$(call run_logged,VIEWS_CORNER=$* $(OPENROAD) flow/views_corner.tcl,views_$*)

@@ -61,7 +61,7 @@ LEF abstract    ``mdu.lef``                  outline, signal pins on M4 to M6,
                                              outside the keep-out (section 6)
 netlist         ``mdu.v``                    final Verilog netlist, chains
                                              stitched
-timing models   ``mdu_SS.lib``,              one corner per session, functional
+timing models   ``mdu_SS.lib``,              one corner per process, functional
                 ``mdu_FF.lib``               mode, from the undriven clock ports
 parasitics      ``mdu_SS.spef``,             extracted from the routed block
                 ``mdu_FF.spef``

@@ -246,8 +246,35 @@ whatever its enable, so all eight read 2.28 mW although the violation banks
 are enabled 3.5% of the time. The clock network rose by 0.65 mW, because
 860 gate clones now switch where 93 gates and their sub-trees did.
 
-9 Next
-======
+9 Views
+=======
+
+``make signoff`` built the hand-off views from the routed database. They are
+listed below with their sizes, and are not committed.
+
+================= ============= =============================================
+File              Size (bytes)  Contents
+================= ============= =============================================
+``mdu.lef``       112,583       abstract, keep-out open on M1 to M4
+``mdu.v``         6,358,973     final netlist
+``mdu_SS.lib``    595,136       timing model at SS
+``mdu_FF.lib``    593,250       timing model at FF
+``mdu_SS.spef``   106,724,472   parasitics
+``mdu_FF.spef``   106,724,472   parasitics
+``mdu_func.sdc``  6,055         functional constraints
+``mdu_shift.sdc`` 4,655         scan shift constraints
+``mdu.pins``      1,380         pin order file
+``6_final.gds``   86,328,982    routed GDS, SRAMs as empty cells
+================= ============= =============================================
+
+``scripts/compare_views.py`` found no port over its budget in either model,
+and 673 of 719 ports more than 5 ps from sign-off, because the models carry
+no derate, count from an undriven clock port, and hold the longest
+clock-to-output at FF. The integration notes give the figures and what the
+SoC must do about them (sections 8 and 10).
+
+10 Next
+=======
 
 - Repair slew on the scan-enable nets where they are built: in the clock tree
   stage after the gates are cloned, with ``scan_en`` free, and at global route.
