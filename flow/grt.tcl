@@ -16,7 +16,12 @@ file mkdir $reports_dir
 # ----------------------------------------------------------------------------
 
 load_stage_database $::build_dir/4_cts.odb
+
+# scan_en stays free, so that repair_design sees the scan-enable nets, which
+# the clock gate clones joined after placement: held at 0 they went
+# unrepaired to 828 SE pins over the slew limit in run 014
 set ::clock_tree_built 1
+set ::scan_en_free 1
 read_sdc $::sdc_func
 
 # ----------------------------------------------------------------------------
@@ -78,6 +83,9 @@ reroute_changed timing
 
 check_placement -verbose
 global_connect
+
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/grt_electrical.txt
 
 # ----------------------------------------------------------------------------
 # Timing at global route

@@ -30,6 +30,7 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 014a  leaf drivers, ICGx2       clock tree  -30.0      -0.65      -0.7      --         --     --              --
 014b  leaf drivers, ICGx4       clock tree  -27.2      -0.42      -1.0      --         --     --              --
 014   leaf drivers, sign-off    sign-off    -15.3      -0.11      -7.4      0          0      50,438          7,772
+015   scan enable at grt        global rt.  -24.5      -0.34      -14.8     --         --     --              --
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use

@@ -76,7 +76,9 @@ every sign-off check but slack and electrical. Open, each in
   slack leaves no room for a hold buffer (run 014);
 - slew on the scan-enable nets, which the clock gate clones joined after
   placement had built them, and which the stages after the clock tree
-  repair with `scan_en` held at 0 (run 014);
+  repaired with `scan_en` held at 0 (run 014); global route now repairs them
+  with `scan_en` free, which left no SE pin over the limit in a trial that
+  was not routed and that lost hold on port captures (run 015);
 - the load queue's position, in the middle band rather than against the
   south edge (runs 005 and 014).
 
