@@ -188,11 +188,11 @@ $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
 
 finish: $(REPORTS)/final_slvt.txt $(REPORTS)/final_clock.txt
 
-# ECO=1 finishes the database of the ECO stage, ECO=0 the routed database as
-# it is. The default is 0: in run 014 the ECO stage's route streamed with
-# 13,989 V1 enclosure markers and 13 M2 shapes missing from the GDS, at the
-# via stacks that its router writes, where the routed database is clean.
-ECO := 0
+# ECO=1 (the default) finishes the database of the ECO stage, ECO=0 the
+# routed database as it is. In run 014 the ECO stage's GDS failed DRC, since
+# its router had dropped the patch shapes of the nets that it read back;
+# the stage now routes every net again from its guide (flow/eco.tcl).
+ECO := 1
 ifeq ($(ECO),1)
 FINISH_FROM := 5_3_eco
 else

@@ -208,6 +208,12 @@ set ::route_layer_adjustments {M2 0.60 M3 0.45 M4 0.30 M5 0.15 M6 0.15 M7 0.15}
 set ::grt_setup_margin_ps    0
 set ::grt_hold_margin_ps     16
 
+# Hold misses that repair leaves at global route are mended path by path
+# (hold_guard.tcl) up to this slack, which covers the 6 ps by which global
+# route read hold better than sign-off in run 013
+set ::grt_mend_margin_ps     8
+set ::hold_mend_rounds       3
+
 # Detailed routing starts only on a global route without overflow and with
 # setup slack at the slow corner no worse than this
 set ::route_wns_limit_ps     [setting_from_env ROUTE_WNS_LIMIT_PS -100]
@@ -216,8 +222,11 @@ set ::route_wns_limit_ps     [setting_from_env ROUTE_WNS_LIMIT_PS -100]
 # ECO
 # ----------------------------------------------------------------------------
 
-# Repair on extracted parasitics, with the margins of sign-off itself
-set ::eco_setup_margin_ps    0
+# Repair on extracted parasitics. The stage routes every net again after
+# its repair, which moves slack by some ps either way, so setup takes a
+# margin of 10 ps; sizing alone took run 014's routed database from -15.3
+# to -0.8 ps on its own parasitics at a margin of 0 (run 016's trial).
+set ::eco_setup_margin_ps    10
 set ::eco_hold_margin_ps     5
 
 # Every failing endpoint, since only a few tens are left after routing
@@ -232,9 +241,6 @@ set ::eco_clock_slew_ps      50
 # named in the last one are destroyed
 set ::eco_route_rounds       6
 
-# Pins whose nets are routed again in every round
-set ::eco_reroute_pins       {SE}
-
 # Scan-enable nets with an SE pin over this slew at SS are split, onto
 # buffers that scan shift alone times (4 ns port budget)
 set ::eco_scan_enable_slew_ps 250
@@ -242,6 +248,11 @@ set ::eco_scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Rounds of hold mending, each over every failing endpoint
 set ::eco_hold_rounds        3
+
+# Setup margin of the threshold-voltage swaps after the stage's route. The
+# stage's extraction read run 014's routed database as sign-off did (-15.3
+# ps), so a small margin serves.
+set ::eco_vt_swap_margin_ps  3
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -4,6 +4,8 @@
 
 source flow/config.tcl
 source $::tech_vars
+source flow/hold_guard.tcl
+source flow/eco_vt_swap.tcl
 set_thread_count $::threads
 
 set reports_dir $::build_dir/reports
@@ -215,52 +217,25 @@ puts "eco.tcl: $split_nets scan-enable nets split onto $scan_buffers buffers"
 # pins over the slew limit after routing, which the estimates had hidden.
 repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
 
+# Setup is repaired by sizing and pin swaps only. With buffering and gate
+# cloning as well, run 014's stage read -42.2 ps after its route, from
+# -15.3 ps before it, since every new cell moved its neighbours.
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup \
     -setup_margin $::eco_setup_margin_ps \
     -repair_tns   $::eco_repair_tns_pct \
+    -skip_buffering \
+    -skip_gate_cloning \
+    -skip_buffer_removal \
     -verbose
 unset_case_analysis [get_ports scan_en]
 
-# Hold misses are mended one endpoint at a time, with a delay buffer in
-# front of the failing pin. On run 014's routed database repair_timing
-# -hold strung eleven BUFx2 on the sd_data[16] port captures and took setup
-# from -15.3 to -137.9 ps. An endpoint with little setup slack is left and
-# listed.
-proc mend_hold_endpoints {margin_ps setup_guard_ps rounds report} {
-    set out [open $report w]
-    set inserted 0
-    for {set round 1} {$round <= $rounds} {incr round} {
-        set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
-            -slack_max [expr {$margin_ps - 0.001}] -sort_by_slack]
-        set endpoints {}
-        foreach path $paths {
-            lappend endpoints [list [get_property $path endpoint] [get_property $path slack]]
-        }
-        if {![llength $endpoints]} {
-            break
-        }
-        foreach endpoint $endpoints {
-            lassign $endpoint pin slack
-            set setup [get_property $pin slack_max]
-            if {$setup ne "INF" && $setup < $setup_guard_ps} {
-                puts $out [format "round %d  %-60s hold %7.1f ps, left: setup %7.1f ps" $round \
-                    [get_full_name $pin] $slack $setup]
-                continue
-            }
-            insert_buffer \
-                -buffer_cell $::hold_buffer_cell \
-                -load_pins   $pin \
-                -buffer_name hold_mend \
-                -net_name    hold_mend_net
-            incr inserted
-            puts $out [format "round %d  %-60s hold %7.1f ps, setup %7.1f ps" $round [get_full_name $pin] $slack $setup]
-        }
-    }
-    close $out
-    puts "eco.tcl: $inserted hold buffers put in front of failing endpoints"
-}
-mend_hold_endpoints $::eco_hold_margin_ps $::hold_guard_ps $::eco_hold_rounds $reports_dir/eco_hold_mend.txt
+# Hold misses are mended path by path (hold_guard.tcl), with a delay buffer
+# on the pin nearest the endpoint that has setup slack to spare. On run
+# 014's routed database repair_timing -hold strung eleven BUFx2 on the
+# sd_data[16] port captures and took setup from -15.3 to -137.9 ps.
+mend_hold_paths $::hold_buffer_cell $::eco_hold_margin_ps $::hold_guard_ps $::eco_hold_rounds \
+    $reports_dir/eco_hold_mend.txt
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -287,41 +262,34 @@ foreach net [$block getNets] {
     }
     set name [$net getName]
     if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne [dict get $signatures_after $name]} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
         incr changed
     }
 }
-puts "eco.tcl: $changed nets changed and lose their detailed route"
+puts "eco.tcl: $changed nets changed"
 
-# Scan-enable nets are routed again whole. Their SE pins on the store
-# address entries lost access in every detailed route on a reloaded
-# database (DRT-1231), one net a round.
+# Every signal net is routed again from its guide, the changed ones and all
+# others. The router keeps the nets that it reads back from the database
+# without their patch shapes: in run 014's stage the routed DEF had 111,947
+# patch rectangles and the ECO's 755, and its GDS failed DRC on 13,989 V1
+# enclosures in M2 where only the vias' own pads were left.
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] in $::eco_reroute_pins} {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-                incr rerouted
-            }
-            break
-        }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr rerouted
     }
 }
-puts "eco.tcl: $rerouted nets with $::eco_reroute_pins pins lose their detailed route"
+puts "eco.tcl: $rerouted signal nets lose their detailed route and are routed again"
 
 global_route -end_incremental \
     -congestion_report_file $reports_dir/eco_congestion.rpt
 
 # ----------------------------------------------------------------------------
-# Detailed route of the changed nets
+# Detailed route
 # ----------------------------------------------------------------------------
 
 # The router can stop with DRT-1231 (a pin without an access point) on a
@@ -350,6 +318,7 @@ proc named_pin_nets {text} {
 }
 
 set route_rounds 0
+set retried 0
 while 1 {
     incr route_rounds
     utl::teeStringBegin
@@ -369,7 +338,7 @@ while 1 {
             odb::dbWire_destroy $wire
         }
     }
-    incr changed [llength $nets]
+    incr retried [llength $nets]
 }
 
 set violations [drt::detailed_route_num_drvs]
@@ -378,10 +347,16 @@ if {![design_is_routed]} {
 }
 
 extract_corners $::build_dir/5_3_eco.spef
+
+# The route moves slack by some ps either way. What it leaves is repaired
+# by threshold-voltage swaps, which need no new route (eco_vt_swap.tcl).
+vt_swap_setup $block $::eco_vt_swap_margin_ps $reports_dir/eco_vt_swap.txt
 puts "eco.tcl: after repair, on extracted parasitics"
 write_eco_summary $reports_dir/eco.txt
 set summary [open $reports_dir/eco.txt a]
-puts $summary [format "%-28s %12d" nets_rerouted $changed]
+puts $summary [format "%-28s %12d" nets_changed $changed]
+puts $summary [format "%-28s %12d" nets_rerouted $rerouted]
+puts $summary [format "%-28s %12d" nets_retried $retried]
 puts $summary [format "%-28s %12d" router_violations $violations]
 puts $summary [format "%-28s %12d" route_rounds $route_rounds]
 close $summary

@@ -73,13 +73,30 @@ repair_timing -setup \
     -setup_margin $::grt_setup_margin_ps \
     -repair_tns   $::cts_repair_tns_pct \
     -verbose
+
+# Port captures on nets that setup needs get a branch of their own, as in
+# the clock tree stage: in run 015's trial the st_addr[35] captures into
+# the store address entries kept -14.8 ps of hold at FF behind the guard
+split_port_captures $::hold_guard_ps $reports_dir/grt_port_branches.txt
+reroute_changed ports
+estimate_parasitics -global_routing
 set guarded [set_hold_guard $::hold_guard_ps $reports_dir/grt_hold_guard.txt]
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold \
     -hold_margin $::grt_hold_margin_ps \
     -verbose
 release_hold_guard $guarded
+
+# What hold repair left is mended path by path, off the pins setup needs
+mend_hold_paths $::hold_buffer_cell $::grt_mend_margin_ps $::hold_guard_ps $::hold_mend_rounds \
+    $reports_dir/grt_hold_mend.txt
 reroute_changed timing
+
+# Setup and hold repair leave slew misses of their own: in run 016's trial
+# 72 D pins were over the limit after them, up to 357 ps on the estimate
+estimate_parasitics -global_routing
+repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
+reroute_changed slew
 
 check_placement -verbose
 global_connect

@@ -164,3 +164,88 @@ proc split_port_captures {guard_ps report} {
     close $out
     puts "hold_guard.tcl: $moved port-capture registers moved onto $branches branches"
 }
+
+# Hold misses that repair leaves are mended one path at a time. The delay
+# buffer goes on the load pin of the path nearest its endpoint whose setup
+# slack at the slow corner is at least the guard, so that it never lands on
+# a pin that setup needs: in run 014 the ld0_addr[10] capture into
+# u_load_queue.entry_addr[118] kept -7.4 ps of hold at FF because its D pin
+# had only 33 ps of setup slack, while the port side of its input mux had
+# hundreds. Paths with no such pin are left and listed.
+proc hold_mend_pin {pin_names setup_guard_ps} {
+    # The startpoint is a clock pin or a port, never a place for the buffer
+    for {set i [expr {[llength $pin_names] - 1}]} {$i > 0} {incr i -1} {
+        set pin [get_pins -quiet [lindex $pin_names $i]]
+        if {$pin eq ""} {
+            continue
+        }
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [net_held $net]} {
+            continue
+        }
+        set setup [net_setup_slack $pin]
+        if {$setup >= $setup_guard_ps} {
+            return [list [get_full_name $pin] $setup]
+        }
+    }
+    return {}
+}
+
+proc mend_hold_paths {buffer_cell margin_ps setup_guard_ps rounds report} {
+    set out [open $report w]
+    puts $out "hold mend: paths under $margin_ps ps of hold slack, buffer $buffer_cell on the pin nearest the endpoint with $setup_guard_ps ps of setup slack"
+    set inserted 0
+    set left 0
+    for {set round 1} {$round <= $rounds} {incr round} {
+        set paths [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+            -slack_max [expr {$margin_ps - 0.001}] -sort_by_slack]
+        if {![llength $paths]} {
+            break
+        }
+        # Each path is read before any buffer goes in, since a change to the
+        # netlist frees the paths that were found. One buffer a pin a round:
+        # paths through a pin that this round already delayed are timed
+        # again in the next.
+        set found {}
+        foreach path $paths {
+            lappend found [list [get_full_name [get_property $path endpoint]] [get_property $path slack] \
+                               [lmap point [get_property $path points] {get_full_name [get_property $point pin]}]]
+        }
+        # Slack queries search again and free the paths, so they come after
+        set plans {}
+        foreach path $found {
+            lassign $path endpoint slack pin_names
+            lappend plans [list $endpoint $slack [hold_mend_pin $pin_names $setup_guard_ps]]
+        }
+        set used [dict create]
+        set left 0
+        foreach plan $plans {
+            lassign $plan endpoint slack choice
+            if {![llength $choice]} {
+                puts $out [format "round %d  %-60s hold %7.1f ps, left: no pin with setup slack" $round $endpoint $slack]
+                incr left
+                continue
+            }
+            lassign $choice name setup
+            if {[dict exists $used $name]} {
+                continue
+            }
+            dict set used $name 1
+            insert_buffer \
+                -buffer_cell $buffer_cell \
+                -load_pins   [get_pins $name] \
+                -buffer_name hold_mend \
+                -net_name    hold_mend_net
+            incr inserted
+            puts $out [format "round %d  %-60s hold %7.1f ps, buffer at %s (setup %.1f ps)" \
+                $round $endpoint $slack $name $setup]
+        }
+    }
+    puts $out "hold mend: $inserted buffers, $left paths left"
+    close $out
+    puts "hold_guard.tcl: $inserted hold buffers mended single paths, $left left"
+    return $inserted
+}
