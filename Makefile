@@ -189,12 +189,10 @@ $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
 finish: $(REPORTS)/final_slvt.txt $(REPORTS)/final_clock.txt
 
 # ECO=1 finishes the database of the ECO stage, ECO=0 (the default) the
-# routed database as it is. In run 014 the ECO stage's GDS failed DRC, since
-# its router had dropped the patch shapes of the nets that it read back, so
-# the stage now routes every net again from its guide (flow/eco.tcl). On run
-# 014's routed database that route took setup from -15.3 to -28.8 ps (run
-# 016's trial), with no cell of the worst path changed, so the stage is not
-# the default.
+# routed database as it is. In run 014 the ECO stage's GDS failed DRC: the
+# stage extracted parasitics before it wrote its database, and extraction
+# drops the router's patch shapes (run 016). The stage now writes its
+# database first, but has not yet been run so, and so is not the default.
 ECO := 0
 ifeq ($(ECO),1)
 FINISH_FROM := 5_3_eco

@@ -241,6 +241,9 @@ set ::eco_clock_slew_ps      50
 # named in the last one are destroyed
 set ::eco_route_rounds       6
 
+# Pins whose nets are routed again in every round
+set ::eco_reroute_pins       {SE}
+
 # Scan-enable nets with an SE pin over this slew at SS are split, onto
 # buffers that scan shift alone times (4 ns port budget)
 set ::eco_scan_enable_slew_ps 250
@@ -248,11 +251,6 @@ set ::eco_scan_enable_buffer BUFx4_ASAP7_75t_R
 
 # Rounds of hold mending, each over every failing endpoint
 set ::eco_hold_rounds        3
-
-# Setup margin of the threshold-voltage swaps after the stage's route. The
-# stage's extraction read run 014's routed database as sign-off did (-15.3
-# ps), so a small margin serves.
-set ::eco_vt_swap_margin_ps  3
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -5,7 +5,6 @@
 source flow/config.tcl
 source $::tech_vars
 source flow/hold_guard.tcl
-source flow/eco_vt_swap.tcl
 set_thread_count $::threads
 
 set reports_dir $::build_dir/reports
@@ -267,23 +266,45 @@ foreach net [$block getNets] {
 }
 puts "eco.tcl: $changed nets changed"
 
-# Every signal net is routed again from its guide, the changed ones and all
-# others. The router keeps the nets that it reads back from the database
-# without their patch shapes: in run 014's stage the routed DEF had 111,947
-# patch rectangles and the ECO's 755, and its GDS failed DRC on 13,989 V1
-# enclosures in M2 where only the vias' own pads were left.
+# A changed net loses its wires and is routed again, and every other net
+# keeps its detailed route
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr rerouted
+    set name [$net getName]
+    if {![dict exists $signatures_before $name] || [dict get $signatures_before $name] ne [dict get $signatures_after $name]} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr rerouted
+        }
     }
 }
-puts "eco.tcl: $rerouted signal nets lose their detailed route and are routed again"
+puts "eco.tcl: $rerouted changed nets lose their detailed route"
+
+# Scan-enable nets are routed again whole. Their SE pins on the store
+# address entries lost access in every detailed route on a reloaded
+# database (DRT-1231), one net a round.
+set scan_rerouted 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in $::eco_reroute_pins} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+                incr scan_rerouted
+            }
+            break
+        }
+    }
+}
+puts "eco.tcl: $scan_rerouted more nets with $::eco_reroute_pins pins lose their detailed route"
+incr rerouted $scan_rerouted
 
 global_route -end_incremental \
     -congestion_report_file $reports_dir/eco_congestion.rpt
@@ -346,11 +367,14 @@ if {![design_is_routed]} {
     error "eco.tcl: some nets are left unrouted"
 }
 
-extract_corners $::build_dir/5_3_eco.spef
+# The database is written before extraction, which rewrites the wires that
+# it reads: it drops the router's patch shapes and joins vias into stacks.
+# In run 014 the ECO stage extracted first, and its GDS failed DRC on
+# 13,989 V1 enclosures in M2 where the patches had been (run 016: 111,192
+# patch rectangles in the routed DEF's nets before extraction, none after).
+write_db $::build_dir/5_3_eco.odb
 
-# The route moves slack by some ps either way. What it leaves is repaired
-# by threshold-voltage swaps, which need no new route (eco_vt_swap.tcl).
-vt_swap_setup $block $::eco_vt_swap_margin_ps $reports_dir/eco_vt_swap.txt
+extract_corners $::build_dir/5_3_eco.spef
 puts "eco.tcl: after repair, on extracted parasitics"
 write_eco_summary $reports_dir/eco.txt
 set summary [open $reports_dir/eco.txt a]
@@ -369,9 +393,3 @@ report_checks -path_delay min -scenes $::corner_fast -group_path_count 5 \
 unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco_electrical.txt
 report_design_area
-
-# ----------------------------------------------------------------------------
-# Checkpoint
-# ----------------------------------------------------------------------------
-
-write_db $::build_dir/5_3_eco.odb
