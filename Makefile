@@ -192,7 +192,9 @@ finish: $(REPORTS)/final_slvt.txt $(REPORTS)/final_clock.txt
 # routed database as it is. In run 014 the ECO stage's GDS failed DRC: the
 # stage extracted parasitics before it wrote its database, and extraction
 # drops the router's patch shapes (run 016). The stage now writes its
-# database first, but has not yet been run so, and so is not the default.
+# database first, and its GDS passed DRC and LVS in run 016's last trial,
+# but its repairs took setup from -15.3 to -24.0 ps there, since the nets
+# they change lose their extracted parasitics. So it is not the default.
 ECO := 0
 ifeq ($(ECO),1)
 FINISH_FROM := 5_3_eco

@@ -6,10 +6,10 @@
 Run 016: hold mending by path and a rerouting ECO stage (trials)
 ==============================================================
 
-Three trials on run 014's databases, each in a scratch folder of its own
-with a copy of the flow, decided the changes of commits 56ea2ff and
-8639cc2. None of them was signed off; the release run (run 017) built
-8639cc2 from an empty build folder.
+Four trials on run 014's databases, each in a scratch folder of its own
+with a copy of the flow, decided the changes of commits 56ea2ff,
+8639cc2 and 7f449a4. None of them was signed off; the release run (run
+017) built 8639cc2 from an empty build folder.
 
 1 Causes
 ========
@@ -115,6 +115,26 @@ cells of the worst paths are already LVT. Its check, given a database in
 which one BUFx2 had been resized to BUFx4 after the swap, stopped with
 "hold17252 moved or changed its outline in the swap".
 
+The ECO stage of commit 7f449a4 (database written before extraction, only
+changed and scan-enable nets routed again, no swap) ran on run 014's routed
+database, 7 threads:
+
+- sizing at the 10 ps margin resized 47 cells (41 up, 6 to LVT) with 68 pin
+  swaps and read +9.2 ps before the route; hold was mended with 91 buffers;
+- 687 nets changed, 291 changed nets and 121 scan-enable nets were routed
+  again, in one round, with no router violation;
+- after the route, on its own extraction: setup -24.0 ps (TNS -0.08 ns,
+  from -0.09 ns), hold +2.0 ps at FF and +3.7 ps at SS;
+- the finish stage's DEF of it has 111,639 patch rectangles in its nets,
+  and ``signoff run --only drc,lvs`` on its GDS passed both (DRC on 46 of
+  the die's 228 windows, as the command draws them).
+
+So the stage's GDS is clean again, but its repairs still cost setup on the
+worst path. Its AND5x1 in the chain became AND5x2, which loaded the stages
+before it more, and the AOI22x1 near the end, at 9 loads and 202 ps of
+slew, stayed as it was: the +9.2 ps before the route was read with the
+changed nets' extracted parasitics gone.
+
 4 Decision
 ==========
 
@@ -125,3 +145,6 @@ only. After the release commit the stage went back to routing only the
 changed nets and the scan-enable nets, writes its database before it
 extracts, and lost the threshold-voltage swap, which had swapped 5 cells
 for no gain and would have needed its database written after extraction.
+The last trial above shows the stage's GDS clean with that change. The
+stage stays out of the default until its repairs are timed on parasitics
+that cover the nets they change.
