@@ -31,6 +31,8 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 014b  leaf drivers, ICGx4       clock tree  -27.2      -0.42      -1.0      --         --     --              --
 014   leaf drivers, sign-off    sign-off    -15.3      -0.11      -7.4      0          0      50,438          7,772
 015   scan enable at grt        global rt.  -24.5      -0.34      -14.8     --         --     --              --
+016   hold mend, ECO (trial)    global rt.  -24.5      -0.36      +13.5     0          --     --              --
+017   release 1.0, sign-off     sign-off    -25.4      -0.18      +6.2      0          0      50,437          7,785
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use

@@ -9,20 +9,16 @@ on ASAP7 with RVT and LVT cells only, at an 800 MHz core clock, with about
 50,000 placed cells and 8 SRAM macros, and is hardened once and placed eight
 times in the SoC.
 
-![Routed layout before fill, run 014](runs/014-layout.png)
+![Routed layout before fill, run 017](runs/017-layout.png)
 
-**The design is not signed off.** Run 014 was built from an empty build
-folder by `make cts grt` and `make signoff ECO=0 SIGNOFF_FLAGS=--record`,
-while the flow was being committed. Sign-off ran on commit d74cff9, and every
-stage's input stamp equals that commit's files, which a later `make finish`
-with nothing to rebuild showed. Its layout is routed with no violation, and
-`signoff run` gave SIGNOFF OPEN with 26 checks passed. Every check passes but two groups on the
-pending list: slack (setup -15.3 ps at SS on 15 endpoints, hold -7.4 ps at
-FF on one port capture) and electrical (828 scan-enable pins over the slew
-limit, most at the clock gate clones of the new clock tree). The ECO stage
-that repairs both converges, but its GDS fails DRC and LVS at the via stacks
-that its router writes, so the final database is the routed one. Release 1.0
-has not been made.
+**The design is not signed off.** Release 1.0 (run 017) built commit 8639cc2
+from a clean checkout with an empty build folder, and the same routed
+database was signed off again at commit 2687917, whose pending list was up
+to date. Every check passes but setup slack, which misses by 25.4 ps at SS on
+23 of 16,588 endpoints, on the load queue's cycle-2 oldest-younger select and
+the load checks' cycle-2 forward selects. Hold, slew, clocks, port buffers,
+DRC, LVS, equivalence, gate simulation, IR drop and power pass. The final
+database is the routed one, since the ECO stage's repairs cost setup.
 
 ## Targets and results
 
@@ -30,30 +26,30 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS after the clock tree | 0 ps | -4.4 ps (TNS -0.02 ns) | 014 |
-| Core clock, setup at SS after global route | 0 ps | -24.8 ps (TNS -0.23 ns) | 014 |
-| Routing overflow at global route | none | none | 014 |
-| Detailed-route violations | none | none, in 35 minutes | 014 |
-| Core clock, setup at SS, sign-off | 0 ps | -15.3 ps, 15 of 16,588 endpoints (TNS -0.11 ns) | 014 |
-| Hold at FF and TT, sign-off | 0 ps | -7.4 ps at FF and -1.4 ps at TT, one endpoint | 014 |
-| Clock-pin slew at TT, sign-off | 60 ps | pass (43.0 ps worst in the clock report) | 014 |
-| Port-register skew, sign-off | 62.5 ps at SS | pass (51.4 ps worst) | 014 |
-| `clk` skew over the balanced sinks (specification, section 6.4) | 50 ps at SS, 35 ps at FF | 54.3 ps and 35.9 ps, missed by 4.3 and 0.9 ps | 014 |
-| `clk` mean insertion delay | 300 ps at SS, 180 ps at FF | 267.3 ps and 162.8 ps | 014 |
-| Slew at SS, TT and FF, sign-off | 320 ps | 828 pins over at SS, all scan-enable, worst 847 ps | 014 |
-| A buffer at each port, sign-off | every port that switches | pass, inputs and outputs | 014 |
-| DRC, LVS, routing, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass | 014 |
-| Power at the workload (TT) | reported | 38.68 mW (22.0 mW in the macros, with the limits' top-up) | 014 |
-| Placed cells | about 50,000 | 44,752 at placement, 48,047 after the clock tree, 50,438 routed (ENTRIES = 30) | 014 |
-| Outline | 189.648 x 118.530 um, 22,470 to 22,490 um2 | 189.648 x 118.530 um, 22,479 um2 | 014 |
-| Utilization at floorplan | 46% | 45.91% | 014 |
-| Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 014 |
-| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing and finish | 014 |
+| Core clock, setup at SS after the clock tree | 0 ps | -4.4 ps (TNS -0.02 ns) | 017 |
+| Core clock, setup at SS after global route | 0 ps | -24.5 ps (TNS -0.36 ns) | 017 |
+| Routing overflow at global route | none | none | 017 |
+| Detailed-route violations | none | none, in 24 minutes | 017 |
+| Core clock, setup at SS, sign-off | 0 ps | -25.4 ps, 23 of 16,588 endpoints (TNS -0.18 ns); best run -15.3 ps | 017; 014 |
+| Hold at FF and TT, sign-off | 0 ps | pass (+6.2 ps) | 017 |
+| Clock-pin slew at TT, sign-off | 60 ps | pass (42.2 ps worst in the clock report) | 017 |
+| Port-register skew, sign-off | 62.5 ps at SS | pass (51.1 ps worst) | 017 |
+| `clk` skew over the balanced sinks (specification, section 6.4) | 50 ps at SS, 35 ps at FF | 55.3 ps and 36.2 ps, missed by 5.3 and 1.2 ps | 017 |
+| `clk` mean insertion delay | 300 ps at SS, 180 ps at FF | 266.6 ps and 162.2 ps | 017 |
+| Slew at SS, TT and FF, sign-off | 320 ps | pass, no pin over | 017 |
+| A buffer at each port, sign-off | every port that switches | pass, inputs and outputs | 017 |
+| DRC, LVS, routing, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass | 017 |
+| Power at the workload (TT) | reported | 38.71 mW (22.0 mW in the macros, with the limits' top-up) | 017 |
+| Placed cells | about 50,000 | 44,752 at placement, 50,437 routed (ENTRIES = 30) | 017 |
+| Outline | 189.648 x 118.530 um, 22,470 to 22,490 um2 | 189.648 x 118.530 um, 22,479 um2 | 017 |
+| Utilization at floorplan | 46% | 45.91% | 017 |
+| Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 017 |
+| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing, the ECO stage and finish | 017 |
 | Load results per cycle | 2.0 | 2.000000 | bench workload |
 | Drains per cycle | 1.0 | 1.000000 | bench workload |
-| Coverage, lines and branches | 90% | 100% and 100% | 014 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 014 |
-| Static IR drop | 3% per rail | pass; 1.12% on VDD and 0.72% on VSS at sign-off | 014 |
+| Coverage, lines and branches | 90% | 100% and 100% | 017 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 017 |
+| Static IR drop | 3% per rail | pass, 1.12% on the worse rail | 017 |
 
 The one surviving mutant (`rtl/mdu_load_queue.sv:163`, the `take1` select)
 changes no output of the block, by the argument in row R23 of the design
@@ -68,26 +64,25 @@ frozen RTL at full size, the testbench with its reference model and its
 bad-input runs, the constraints of both modes, synthesis, floorplan, power
 grid, scan, placement with a buffer at every port, the leaf-driver clock
 tree (specification, section 6.4), routing, GDS, the hand-off views, and
-every sign-off check but slack and electrical. Open, each in
-`signoff/pending` with its figure and cause:
+every sign-off check but setup slack. Open, each in `signoff/pending` with
+its figure and cause:
 
-- setup at SS on 15 endpoints, worst on the load check's cycle-2 forward
-  select, and hold on one load port capture into the load queue whose setup
-  slack leaves no room for a hold buffer (run 014);
-- slew on the scan-enable nets, which the clock gate clones joined after
-  placement had built them, and which the stages after the clock tree
-  repaired with `scan_en` held at 0 (run 014); global route now repairs them
-  with `scan_en` free, which left no SE pin over the limit in a trial that
-  was not routed and that lost hold on port captures (run 015);
+- setup at SS on 23 endpoints (run 017). The worst path ends on an AOI22x1
+  that drives a 13 fF wire to its register, and the others run through the
+  load checks' forward selects, 22 cells deep with six AND5x1 in a row, all
+  LVT. Three attempts have not closed it: the leaf-driver clock tree with
+  useful skew (runs 012 to 014, best -15.3 ps), ECO sizing after routing
+  (run 016, -24.0 ps after its route) and hold mending by path at global
+  route (run 017), which closed hold and slew but not setup;
 - the load queue's position, in the middle band rather than against the
-  south edge (runs 005 and 014).
+  south edge (runs 005 and 017).
 
-The ECO stage (`make eco`) now converges: its detailed route needed one round
-with no DRT-1231 and no violation, once the scan-enable nets are routed again
-whole. Its repairs did not yet serve (setup read -42.2 ps after it), and its
-GDS failed DRC and LVS at the via stacks that its router writes, so `make
-finish`, `make signoff` and `make views` take the routed database (`ECO=0`).
-Run 014's record gives the details and the next steps.
+The ECO stage (`make eco`) converges, and since run 016 writes its database
+before extraction, which drops the router's patch shapes and had made its
+GDS fail DRC in run 014. Its GDS then passed DRC and LVS, but its repairs
+took setup from -15.3 to -24.0 ps on run 014's routed database, because the
+nets that they change lose their extracted parasitics. So `make finish`,
+`make signoff` and `make views` take the routed database (`ECO=0`).
 
 The project's own checks stand in where the command measures nothing: the
 floorplan and scan check (`make check-floorplan`), the scan shift simulation
@@ -101,10 +96,14 @@ it, and says so.
 
 ## Release 1.0
 
-Release 1.0 has not been made. It needs a `make signoff` from a clean
-checkout with an empty `build/`, about three hours at the pinned thread
-counts, and a design that passes. Neither was possible in the time of run
-014, so no commit is tagged `v1.0`.
+Release 1.0 is commit 8639cc2, tagged `v1.0`. Run 017 built it from a clean
+checkout with an empty `build/` by `scripts/release_run.sh`, in 2 h 15 min
+on 8 threads (14 for detailed routing and the ECO stage), and its record is
+`runs/017-release-1.0.rst`. Its sign-off verdict was SIGNOFF FAIL, on one
+item only: a row of its pending list for slew, which nothing failed any
+more. Commit 2687917 removed the row, and the same database then read
+SIGNOFF OPEN, with 26 checks passed and setup slack open. The release is not signed off, and
+`signoff run --release` was not run, since the pending list is not empty.
 
 ## RTL freeze
 
@@ -129,6 +128,7 @@ in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package
 | `make ci` | the test command: function checks through sign-off, the flow through placement, early sign-off, the floorplan check, the scan and reset simulations and the project's own checks, in three lanes side by side; ends with `N passed, N failed` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow by stage, each with a checkpoint in `build/mdu/` |
 | `make signoff` | the whole flow, `signoff run signoff/mdu.toml`, and the project's own checks on the final database |
+| `scripts/release_run.sh COMMIT FOLDER` | a clean checkout of the commit built and signed off in an empty folder, with each stage's wall time |
 | `make model` | the Murphi model of the pipeline (outside CI) |
 | `make test` | the project's own checks on their bad inputs, and the bench's bad-input runs (`make test-bench-rules`) |
 | `make views` | the hand-off views: LEF, SS and FF Liberty, SPEF, netlist, SDC and pin order file, from the final database |
