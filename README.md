@@ -15,8 +15,8 @@ times in the SoC.
 from a clean checkout with an empty build folder, and the same routed
 database was signed off again at commit 2687917, whose pending list was up
 to date. Every check passes but setup slack, which misses by 25.4 ps at SS on
-23 of 16,588 endpoints, on the load queue's cycle-2 oldest-younger select and
-the load checks' cycle-2 forward selects. Hold, slew, clocks, port buffers,
+23 of 16,588 endpoints, on the load queue's cycle-2 oldest-younger select,
+the load checks' cycle-2 forward selects and two input captures. Hold, slew, clocks, port buffers,
 DRC, LVS, equivalence, gate simulation, IR drop and power pass. The final
 database is the routed one, since the ECO stage's repairs cost setup.
 
@@ -77,12 +77,13 @@ its figure and cause:
 - the load queue's position, in the middle band rather than against the
   south edge (runs 005 and 017).
 
-The ECO stage (`make eco`) converges, and since run 016 writes its database
-before extraction, which drops the router's patch shapes and had made its
-GDS fail DRC in run 014. Its GDS then passed DRC and LVS, but its repairs
-took setup from -15.3 to -24.0 ps on run 014's routed database, because the
-nets that they change lose their extracted parasitics. So `make finish`,
-`make signoff` and `make views` take the routed database (`ECO=0`).
+The ECO stage (`make eco`) converges. Its GDS failed DRC in run 014 because
+the stage extracted parasitics before it wrote its database, and extraction
+drops the router's patch shapes. Since run 016 it writes the database first,
+and its GDS then passed DRC and LVS on run 014's routed database. Its repairs
+took setup there from -15.3 to -24.0 ps, because the nets that they change
+lose their extracted parasitics, so `make finish`, `make signoff` and `make
+views` take the routed database (`ECO=0`).
 
 The project's own checks stand in where the command measures nothing: the
 floorplan and scan check (`make check-floorplan`), the scan shift simulation
@@ -102,8 +103,9 @@ on 8 threads (14 for detailed routing and the ECO stage), and its record is
 `runs/017-release-1.0.rst`. Its sign-off verdict was SIGNOFF FAIL, on one
 item only: a row of its pending list for slew, which nothing failed any
 more. Commit 2687917 removed the row, and the same database then read
-SIGNOFF OPEN, with 26 checks passed and setup slack open. The release is not signed off, and
-`signoff run --release` was not run, since the pending list is not empty.
+SIGNOFF OPEN, with 26 checks passed and setup slack open. The release is
+not signed off, and `signoff run --release` was not run, since the pending
+list is not empty.
 
 ## RTL freeze
 
