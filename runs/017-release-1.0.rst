@@ -190,6 +190,19 @@ model.
 7 Not done
 ==========
 
+The 23 failing endpoints start from four places only: the load queue's
+``store_match[22]`` (9 endpoints, to ``oldest_entry``), the load checks'
+``search_match[21]`` and ``search_match[28]`` (10, to the ``fwd0_*`` and
+``fwd1_*`` registers, one through ``below_tail[28]``), and the inputs
+``sd_age[0]`` and ``st_addr[35]`` (4). On the worst path the capture clock
+arrives 33.7 ps before the launch clock (264.4 against 298.1 ps after its
+edge, the register behind its one-buffer useful skew), because the two
+share only the root buffer and the SDC's 5% derates act on about 270 ps of
+insertion on either side. A clock tree with more common path between the
+load queue's launch and capture registers, or less insertion, is the next
+step, and was not tried in this run.
+
+
 - Setup at SS is not closed (section 4), so the design is not signed off,
   and the release carries the miss. ``signoff run --release`` was not run,
   since the pending list is not empty.
