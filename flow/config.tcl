@@ -164,6 +164,22 @@ set ::cts_hold_margin_ps     10
 set ::hold_guard_ps          40
 set ::port_branch_buffer     BUFx2_ASAP7_75t_R
 
+# Branch balance (clock_balance.tcl): the tree's buffers, leaf buffers and
+# clock gate clones are sized within their lists, from the root down, until
+# the mean arrival below each comes within the tolerance of the mean of all
+# sinks. A size must gain at least 1 ps and keep the cell's output slew at
+# SS under 60 ps, which holds the clock pins under the 60 ps TT limit. Each
+# cell's mean is read on up to 24 sinks spread over its branch; two passes
+# take up what a parent's new input load moved.
+set ::clock_balance_families [list \
+    [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_L}] \
+    [lmap size {1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC} {string cat ICGx $size _ASAP7_75t_L}]]
+set ::clock_balance_passes      2
+set ::clock_balance_sample      24
+set ::clock_balance_tolerance_ps 3.0
+set ::clock_balance_gain_ps     1.0
+set ::clock_balance_slew_ps     60.0
+
 # Useful skew, each use with its reason:
 # - commit_age launches the allocation paths into the load queue entries,
 #   which missed by 13.6 ps after the tree with no skew, and has 400 ps to
@@ -174,9 +190,14 @@ set ::port_branch_buffer     BUFx2_ASAP7_75t_R
 # - The load queue's oldest_entry captures the cycle-2 oldest-younger select
 #   (-27.2 ps) and launches paths with 725 ps to spare, so its clock comes
 #   one buffer later.
+# - The forwarding result registers fwd0_* and fwd1_* capture the load
+#   checks' cycle-2 forward select, which missed by up to 17.1 ps in run 017
+#   with 60 to 70 ps of clock skew against it, and their outputs have over
+#   360 ps to their port budgets. They are port registers: one BUFx4 (about
+#   30 ps at SS) keeps them inside the 62.5 ps port-register skew.
 set ::skew_advance           [setting_from_env SKEW_ADVANCE {commit_age* 2 squash_age* 1}]
 set ::skew_buffer_cell       BUFx16f_ASAP7_75t_L
-set ::skew_delay             [setting_from_env SKEW_DELAY {u_load_queue.oldest_entry*}]
+set ::skew_delay             [setting_from_env SKEW_DELAY {u_load_queue.oldest_entry* fwd0_* fwd1_*}]
 set ::skew_delay_cell        BUFx4_ASAP7_75t_L
 set ::scan_branch_buffer     BUFx2_ASAP7_75t_R
 

@@ -55,6 +55,22 @@ clock_tree_synthesis \
     -repair_clock_nets
 
 # ----------------------------------------------------------------------------
+# Branch balance
+# ----------------------------------------------------------------------------
+
+# The clock cells are sized until each branch reaches the mean arrival
+# (clock_balance.tcl), before any useful skew is added
+source flow/clock_balance.tcl
+set ::clock_tree_built 1
+read_sdc $::sdc_func
+estimate_parasitics -placement
+sta::find_timing_cmd 1
+balance_clock_tree $::clock_leaf_net $::clock_balance_families {} \
+    $::clock_balance_passes $::clock_balance_sample $::clock_balance_tolerance_ps \
+    $::clock_balance_gain_ps $::clock_balance_slew_ps $::corner_slow \
+    $reports_dir/cts_clock_balance.txt
+
+# ----------------------------------------------------------------------------
 # Useful skew
 # ----------------------------------------------------------------------------
 

@@ -98,6 +98,25 @@ estimate_parasitics -global_routing
 repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
 reroute_changed slew
 
+# Setup again, for what hold repair did to nets that it judged on unrouted
+# buffers: in run 018's trials two BUFx2 hold buffers on the st_addr[36]
+# trunk, routed, took its 39 captures in the load queue from -23 to -93 ps.
+# Hold buffers stay (no buffer removal), and the hold that setup repair
+# takes back is mended again off the setup paths.
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup \
+    -setup_margin $::grt_setup_margin_ps \
+    -repair_tns   $::cts_repair_tns_pct \
+    -skip_buffer_removal \
+    -verbose
+unset_case_analysis [get_ports scan_en]
+reroute_changed setup
+estimate_parasitics -global_routing
+mend_hold_paths $::hold_buffer_cell $::grt_mend_margin_ps $::hold_guard_ps $::hold_mend_rounds \
+    $reports_dir/grt_hold_mend_after_setup.txt
+reroute_changed mend
+
 check_placement -verbose
 global_connect
 

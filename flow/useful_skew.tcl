@@ -51,6 +51,11 @@ proc advance_clock_sinks {pattern levels report} {
             set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
         }
         set count [llength $clock_pins]
+        # Pins moved by hand leave an estimate stale, and insert_buffer then
+        # stops with EST-0104: the estimate is taken again first
+        if {[est::have_estimated_parasitics]} {
+            estimate_parasitics -placement
+        }
         insert_buffer \
             -buffer_cell $::skew_buffer_cell \
             -load_pins   $clock_pins \

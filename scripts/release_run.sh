@@ -39,7 +39,10 @@ printf '%-14s %-20s %-20s %8s %4s\n' stage start end seconds rc > "$times"
 echo "commit $(git rev-parse HEAD)" >> "$times"
 
 status=0
-for stage in tech synth floorplan place cts grt route eco finish views signoff views-compare power-split; do
+# RELEASE_STAGES may leave out the ECO stage, which only records its result
+# while ECO=0 is the default
+stages=${RELEASE_STAGES:-tech synth floorplan place cts grt route eco finish views signoff views-compare power-split}
+for stage in $stages; do
     start=$(date -u +%FT%TZ)
     begin=$(date +%s)
     if [ "$stage" = signoff ]; then
