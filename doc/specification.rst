@@ -427,7 +427,20 @@ SRAM clock buffer, one 25 fF pin      29 ps slew at TT            BUFx8
 
 The leaf slews leave 15 ps to the 60 ps clock-pin slew limit at TT for the
 step from estimated to extracted wires. The ICGx4 and the BUFx4 differ by
-about 6 ps at the same load, which is the skew that the leaf level adds.
+about 6 ps at the same load.
+
+The leaf groups still differ in load, from one sink to sixteen, and the tree
+builder's buffers in fanout, from 2 to 14, so equal cells put leaves up to
+45 ps apart at SS (run 017). After the trunk is built, a branch balance
+sizes every clock cell of ``clk`` from the root down: each trunk buffer, leaf
+buffer and clock gate clone takes the size of its kind (BUFx2 to BUFx24,
+ICGx1 to ICGx8DC) that brings the mean late arrival of the sinks below it
+nearest the mean of all sinks, provided that its output slew at SS stays
+under 60 ps. Two passes take up the change in a parent's load. On run 017's
+placement this took the balanced skew after the tree from 49.1 to 39.5 ps
+at SS and from 30.5 to 24.1 ps at FF (run 018). Gate clones with one or two
+sinks stay up to 25 ps early, since the slowest gate is still too fast for
+them; the balance adds no delay cells.
 
 The targets below follow. Skew is taken over the balanced sinks, which are
 every register and SRAM but the useful-skew registers listed at the end of
@@ -448,12 +461,17 @@ Target                                           SS         FF
 clock-pin slew (TT)                              60 ps
 ================================================ ========== ==========
 
-Useful skew is allowed within the port-register skew. Each use is listed in
-the flow configuration with its reason: the commit and squash age registers
-are clocked two and one buffer levels early, because they launch the
-allocation paths into the load queue entries, and the load queue's
-``oldest_entry`` registers are clocked one buffer late, because they capture
-the cycle-2 oldest-younger select and launch paths with over 700 ps to spare.
+Useful skew is allowed within the port-register skew, and is added after the
+branch balance. Each use is listed in the flow configuration with its
+reason: the commit and squash age registers are clocked two and one buffer
+levels early, because they launch the allocation paths into the load queue
+entries; the load queue's ``oldest_entry`` registers are clocked one buffer
+late, because they capture the cycle-2 oldest-younger select and launch
+paths with over 700 ps to spare; and the forwarding result registers
+``fwd0_*`` and ``fwd1_*`` are clocked one buffer (about 30 ps) late, because
+they capture the load checks' cycle-2 forward select and their outputs have
+over 360 ps to their budgets, which keeps them well inside the 62.5 ps
+port-register skew.
 
 7 Floorplan
 ===========
