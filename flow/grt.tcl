@@ -100,9 +100,11 @@ reroute_changed slew
 
 # Setup again, for what hold repair did to nets that it judged on unrouted
 # buffers: in run 018's trials two BUFx2 hold buffers on the st_addr[36]
-# trunk, routed, took its 39 captures in the load queue from -23 to -93 ps.
-# Hold buffers stay (no buffer removal), and the hold that setup repair
-# takes back is mended again off the setup paths.
+# trunk, routed, took its captures in the load queue from -23 to -93 ps.
+# The repair is asked not to remove buffers, but in run 018 it still
+# removed 16 in its first pass (-92.5 to -25.2 ps in ten moves); the hold
+# that it takes back is mended again off the setup paths, which in run 018
+# found nothing under the margin.
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup \

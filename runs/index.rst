@@ -33,6 +33,10 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 015   scan enable at grt        global rt.  -24.5      -0.34      -14.8     --         --     --              --
 016   hold mend, ECO (trial)    global rt.  -24.5      -0.36      +13.5     0          --     --              --
 017   release 1.0, sign-off     sign-off    -25.4      -0.18      +6.2      0          0      50,437          7,785
+018a  skew only (trial)         global rt.  -30.3      -5.14      +6.8      0          --     --              --
+018c  branch balance (trial)    global rt.  -92.5      -0.59      +8.9      0          --     --              --
+018d  setup after hold (trial)  global rt.  -22.6      -0.29      +7.5      0          --     --              --
+018   balance, sign-off         sign-off    -5.1       -0.01      +3.7      0          0      50,720          7,887
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use

@@ -9,16 +9,19 @@ on ASAP7 with RVT and LVT cells only, at an 800 MHz core clock, with about
 50,000 placed cells and 8 SRAM macros, and is hardened once and placed eight
 times in the SoC.
 
-![Routed layout before fill, run 017](runs/017-layout.png)
+![Routed layout before fill, run 018](runs/018-layout.png)
 
-**The design is not signed off.** Release 1.0 (run 017) built commit 8639cc2
-from a clean checkout with an empty build folder, and the same routed
-database was signed off again at commit 2687917, whose pending list was up
-to date. Every check passes but setup slack, which misses by 25.4 ps at SS on
-23 of 16,588 endpoints, on the load queue's cycle-2 oldest-younger select,
-the load checks' cycle-2 forward selects and two input captures. Hold, slew, clocks, port buffers,
-DRC, LVS, equivalence, gate simulation, IR drop and power pass. The final
-database is the routed one, since the ECO stage's repairs cost setup.
+**The design is not signed off.** Run 018 built commit 36999f9 from a clean
+checkout with an empty build folder, with the clock tree's branch balance
+and a second setup repair at global route. Setup at SS misses by 5.1 ps on 3
+of 16,588 endpoints, all on the load checks' cycle-2 forward selects (run
+017: 25.4 ps on 23). Two new misses came with the branch balance and the
+second repair: clock-pin slew at TT is 60.5 ps against 60 on two pins, and
+one data pin has 322.3 ps of slew at SS against 320. Hold, port-register
+skew, port buffers, DRC, LVS, equivalence, gate simulation, IR drop and
+power pass. The final database is the routed one, since the ECO stage's
+repairs cost setup. Release 1.0 (run 017, tag `v1.0`) remains the last
+release.
 
 ## Targets and results
 
@@ -26,30 +29,30 @@ Each figure names the run that made it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS after the clock tree | 0 ps | -4.4 ps (TNS -0.02 ns) | 017 |
-| Core clock, setup at SS after global route | 0 ps | -24.5 ps (TNS -0.36 ns) | 017 |
-| Routing overflow at global route | none | none | 017 |
-| Detailed-route violations | none | none, in 24 minutes | 017 |
-| Core clock, setup at SS, sign-off | 0 ps | -25.4 ps, 23 of 16,588 endpoints (TNS -0.18 ns); best run -15.3 ps | 017; 014 |
-| Hold at FF and TT, sign-off | 0 ps | pass (+6.2 ps) | 017 |
-| Clock-pin slew at TT, sign-off | 60 ps | pass (42.2 ps worst in the clock report) | 017 |
-| Port-register skew, sign-off | 62.5 ps at SS | pass (51.1 ps worst) | 017 |
-| `clk` skew over the balanced sinks (specification, section 6.4) | 50 ps at SS, 35 ps at FF | 55.3 ps and 36.2 ps, missed by 5.3 and 1.2 ps | 017 |
-| `clk` mean insertion delay | 300 ps at SS, 180 ps at FF | 266.6 ps and 162.2 ps | 017 |
-| Slew at SS, TT and FF, sign-off | 320 ps | pass, no pin over | 017 |
-| A buffer at each port, sign-off | every port that switches | pass, inputs and outputs | 017 |
-| DRC, LVS, routing, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass | 017 |
-| Power at the workload (TT) | reported | 38.71 mW (22.0 mW in the macros, with the limits' top-up) | 017 |
-| Placed cells | about 50,000 | 44,752 at placement, 50,437 routed (ENTRIES = 30) | 017 |
-| Outline | 189.648 x 118.530 um, 22,470 to 22,490 um2 | 189.648 x 118.530 um, 22,479 um2 | 017 |
-| Utilization at floorplan | 46% | 45.91% | 017 |
-| Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 017 |
-| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing, the ECO stage and finish | 017 |
+| Core clock, setup at SS after the clock tree | 0 ps | -17.1 ps (TNS -0.10 ns) | 018 |
+| Core clock, setup at SS after global route | 0 ps | -8.9 ps (TNS -0.04 ns) | 018 |
+| Routing overflow at global route | none | none | 018 |
+| Detailed-route violations | none | none, in 21 minutes | 018 |
+| Core clock, setup at SS, sign-off | 0 ps | -5.1 ps, 3 of 16,588 endpoints (TNS -0.011 ns) | 018 |
+| Hold at FF and TT, sign-off | 0 ps | pass (+3.7 ps) | 018 |
+| Clock-pin slew at TT, sign-off | 60 ps | 60.5 ps on 2 pins, missed by 0.5 ps | 018 |
+| Port-register skew, sign-off | 62.5 ps at SS | pass (52.1 ps worst) | 018 |
+| `clk` skew over the balanced sinks (specification, section 6.4) | 50 ps at SS, 35 ps at FF | 50.9 ps and 29.4 ps, SS missed by 0.9 ps | 018 |
+| `clk` mean insertion delay | 300 ps at SS, 180 ps at FF | 267.1 ps and 162.4 ps | 018 |
+| Slew at SS, TT and FF, sign-off | 320 ps | 322.3 ps at one pin (SS), missed by 2.3 ps | 018 |
+| A buffer at each port, sign-off | every port that switches | pass, inputs and outputs | 018 |
+| DRC, LVS, routing, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass | 018 |
+| Power at the workload (TT) | reported | 39.13 mW (18.25 mW in the macros in the project's own split) | 018 |
+| Placed cells | about 50,000 | 44,752 at placement, 50,720 routed (ENTRIES = 30) | 018 |
+| Outline | 189.648 x 118.530 um, 22,470 to 22,490 um2 | 189.648 x 118.530 um, 22,479 um2 | 018 |
+| Utilization at floorplan | 46% | 45.91% | 018 |
+| Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 018 |
+| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing and finish | 018 |
 | Load results per cycle | 2.0 | 2.000000 | bench workload |
 | Drains per cycle | 1.0 | 1.000000 | bench workload |
-| Coverage, lines and branches | 90% | 100% and 100% | 017 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 017 |
-| Static IR drop | 3% per rail | pass, 1.12% on the worse rail | 017 |
+| Coverage, lines and branches | 90% | 100% and 100% | 018 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 018 |
+| Static IR drop | 3% per rail | pass, 1.12% on the worse rail | 018 |
 
 The one surviving mutant (`rtl/mdu_load_queue.sv:163`, the `take1` select)
 changes no output of the block, by the argument in row R23 of the design
@@ -63,19 +66,25 @@ Closed: the specification and its review table, the protocol model, the
 frozen RTL at full size, the testbench with its reference model and its
 bad-input runs, the constraints of both modes, synthesis, floorplan, power
 grid, scan, placement with a buffer at every port, the leaf-driver clock
-tree (specification, section 6.4), routing, GDS, the hand-off views, and
-every sign-off check but setup slack. Open, each in `signoff/pending` with
-its figure and cause:
+tree with its branch balance (specification, section 6.4), routing, GDS,
+the hand-off views, and every sign-off check but setup slack, clock-pin slew
+and slew. Open, each in `signoff/pending` with its figure and cause:
 
-- setup at SS on 23 endpoints (run 017). The worst path ends on an AOI22x1
-  that drives a 13 fF wire to its register, and the others run through the
-  load checks' forward selects, 22 cells deep with six AND5x1 in a row, all
-  LVT. Three attempts have not closed it: the leaf-driver clock tree with
-  useful skew (runs 012 to 014, best -15.3 ps), ECO sizing after routing
-  (run 016, -24.0 ps after its route) and hold mending by path at global
-  route (run 017), which closed hold and slew but not setup;
+- setup at SS on 3 endpoints, -5.1 ps (run 018), all on the load checks'
+  forward selects into `fwd1_data[37]`, `fwd1_hit` and `fwd0_data[24]`; the
+  worst is 21 cells deep, all LVT, with 11.9 ps of clock skew still against
+  it. Four attempts have not closed it: the leaf-driver clock tree with
+  useful skew (runs 012 to 014, -15.3 ps), ECO sizing after routing (run
+  016, -24.0 ps after its route), hold mending by path at global route (run
+  017, -25.4 ps), and the branch balance with the forwarding registers
+  clocked late and a second setup repair at global route (run 018, -5.1 ps);
+- clock-pin slew at TT, 60.5 ps on two pins below an ICGx1 clone that the
+  branch balance chose, since it bounds slew at 60 ps at SS on estimated
+  wires (run 018);
+- slew at SS, 322.3 ps at `drn_addr[10]/D`, a 103 um wire from a NAND2x1,
+  with no slew repair after global route's second setup repair (run 018);
 - the load queue's position, in the middle band rather than against the
-  south edge (runs 005 and 017).
+  south edge (runs 005 and 018).
 
 The ECO stage (`make eco`) converges. Its GDS failed DRC in run 014 because
 the stage extracted parasitics before it wrote its database, and extraction
@@ -106,6 +115,17 @@ more. Commit 2687917 removed the row, and the same database then read
 SIGNOFF OPEN, with 26 checks passed and setup slack open. The release is
 not signed off, and `signoff run --release` was not run, since the pending
 list is not empty.
+
+## Run 018
+
+Run 018 built commit 36999f9 the same way, from a clean checkout with an
+empty `build/`, in 1 h 52 min without the ECO stage
+(`RELEASE_STAGES` of `scripts/release_run.sh`), and its record is
+`runs/018-clock-balance.rst`. Its sign-off at 36999f9 read SIGNOFF FAIL on
+clocks and electrical, with slack open; commit 3930d10 added the two new
+misses to the pending list, and the same routed database read SIGNOFF
+OPEN there, with 24 checks passed and slack, clocks and electrical open. It
+is not a release.
 
 ## RTL freeze
 
