@@ -13,8 +13,8 @@
 # Each clock cell of the net is sized, from the root down, so that the mean
 # late arrival at the sinks below it comes nearest the mean over all
 # sinks. A size is kept only if it improves that by at least min_gain_ps
-# and the slew at the cell's output stays under slew_limit_ps at the slow
-# corner. Sizing keeps the cell's function and pins, so the netlist and
+# and the slew at the cell's output and at every load pin of its output
+# net stays under slew_limit_ps at the slow corner. Sizing keeps the cell's function and pins, so the netlist and
 # the clock gating are unchanged; only the masters differ.
 
 # The size list that a master belongs to, or {} for a cell that is no
@@ -118,6 +118,24 @@ proc clock_mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
+# Worst slew at the slow corner over the cell's output and every load pin
+# of its output net. Run 018 bounded the output pin alone: an ICGx1 clone
+# read 50.7 ps there while its two sinks, over the wire, read 77 ps at SS
+# on the estimate and 60.5 ps at TT after routing, over the TT limit.
+proc clock_pin_worst_slew {pin corner inst_name} {
+    set worst 0.0
+    foreach vertex [$pin vertices] {
+        foreach transition {rise fall} {
+            set text [$vertex slew_scenes_string $transition [sta::find_scene $corner] max 0 3]
+            if {![string is double -strict $text]} {
+                error "clock_balance.tcl: no slew read at $inst_name: $text"
+            }
+            set worst [expr {max($worst, $text)}]
+        }
+    }
+    return $worst
+}
+
 proc clock_output_slew {inst corner} {
     set worst 0.0
     foreach iterm [$inst getITerms] {
@@ -125,14 +143,21 @@ proc clock_output_slew {inst corner} {
             continue
         }
         set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-        foreach vertex [$pin vertices] {
-            foreach transition {rise fall} {
-                set text [$vertex slew_scenes_string $transition [sta::find_scene $corner] max 0 3]
-                if {![string is double -strict $text]} {
-                    error "clock_balance.tcl: no slew read at [$inst getName]: $text"
-                }
-                set worst [expr {max($worst, $text)}]
+        set worst [expr {max($worst, [clock_pin_worst_slew $pin $corner [$inst getName]])}]
+        set net [$iterm getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} {
+                continue
             }
+            set name [[$load getInst] getName]/[[$load getMTerm] getName]
+            set load_pin [sta::find_pin $name]
+            if {$load_pin eq "NULL" || $load_pin eq ""} {
+                error "clock_balance.tcl: no timing pin $name"
+            }
+            set worst [expr {max($worst, [clock_pin_worst_slew $load_pin $corner [$inst getName]])}]
         }
     }
     return $worst
