@@ -188,14 +188,15 @@ $(REPORTS)/eco_slvt.txt: $(BUILD_DIR)/5_3_eco.odb scripts/slvt_report.tcl
 
 finish: $(REPORTS)/final_slvt.txt $(REPORTS)/final_clock.txt
 
-# ECO=1 finishes the database of the ECO stage, ECO=0 (the default) the
+# ECO=1 (the default) finishes the database of the ECO stage, ECO=0 the
 # routed database as it is. In run 014 the ECO stage's GDS failed DRC: the
 # stage extracted parasitics before it wrote its database, and extraction
 # drops the router's patch shapes (run 016). The stage now writes its
-# database first, and its GDS passed DRC and LVS in run 016's last trial,
-# but its repairs took setup from -15.3 to -24.0 ps there, since the nets
-# they change lose their extracted parasitics. So it is not the default.
-ECO := 0
+# database first. Its repairs took setup from -15.3 to -24.0 ps in run 016,
+# because pin swaps dropped the extracted parasitics of the nets they moved
+# and the repair was timed on ideal wires; since run 019 it sizes without
+# pin swaps and estimates every net whose pins changed.
+ECO := 1
 ifeq ($(ECO),1)
 FINISH_FROM := 5_3_eco
 else

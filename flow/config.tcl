@@ -258,6 +258,18 @@ set ::route_wns_limit_ps     [setting_from_env ROUTE_WNS_LIMIT_PS -100]
 set ::eco_setup_margin_ps    10
 set ::eco_hold_margin_ps     5
 
+# Cells on nets whose pins span more than this keep their size, since a
+# resized cell's nets are routed again and a long net can come back slower
+# (eco.tcl). The span is the half-perimeter of the pins' locations. On run
+# 018's routed database the sizing reached +4.8 ps at a 40 um bound, as
+# with none, and -0.4 ps at 20 um, which held 33,939 cells.
+set ::eco_size_span_um       40
+
+# Slew and capacitance margins on extracted parasitics: only pins near
+# their limit are repaired
+set ::eco_slew_margin_pct    5
+set ::eco_cap_margin_pct     5
+
 # Every failing endpoint, since only a few tens are left after routing
 set ::eco_repair_tns_pct     100
 

@@ -100,6 +100,64 @@ proc net_signatures {block} {
 
 set signatures_before [net_signatures $block]
 
+# The pins of each net by name alone. A net whose pins stay the same keeps
+# its extracted parasitics through a resize; a new net, or one that a
+# buffer split, has none, and the timer would read it as an ideal wire.
+proc net_connections {block} {
+    set connections [dict create]
+    foreach net [$block getNets] {
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        dict set connections [$net getName] [lsort $pins]
+    }
+    return $connections
+}
+set connections_before [net_connections $block]
+
+# Nets whose pins changed get the placement estimate, net by net, so that
+# the repairs after them are not timed on ideal wires
+proc estimate_reconnected_nets {block connections_before step} {
+    set estimated 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set name [$net getName]
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        }
+        if {[dict exists $connections_before $name] && [dict get $connections_before $name] eq [lsort $pins]} {
+            continue
+        }
+        set sta_net [sta::find_net $name]
+        if {$sta_net eq "NULL" || $sta_net eq ""} {
+            error "eco.tcl: no timing net $name"
+        }
+        est::estimate_parasitic_net $sta_net
+        incr estimated
+    }
+    puts "eco.tcl: $estimated nets with new pins estimated after $step"
+    return $estimated
+}
+
+# Drivers without extracted or estimated parasitics, from the timer's own
+# annotation report
+proc unannotated_drivers {} {
+    sta::redirect_string_begin
+    report_parasitic_annotation
+    set text [sta::redirect_string_end]
+    if {![regexp {Found (\d+) unannotated drivers} $text -> whole]
+            || ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "eco.tcl: no parasitic annotation read: $text"
+    }
+    return [list $whole $partial]
+}
+set annotation_before [unannotated_drivers]
+puts "eco.tcl: unannotated drivers before repair, whole and partial: $annotation_before"
+
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
@@ -155,6 +213,21 @@ dict for {net_name entries} $over {
     }
     set driver [[dict get $clock_nets $net_name] getFirstOutput]
     set buffer_cell [[[$driver getInst] getMaster] getName]
+    # A clock gate clone is sized one step up in its list instead, since a
+    # gate is no buffer to copy (RSZ-0211 on run 018's ICGx1 clone)
+    set gates [lindex $::clock_balance_families 1]
+    set step [lsearch -exact $gates $buffer_cell]
+    if {$step >= 0} {
+        if {$step + 1 >= [llength $gates]} {
+            error "eco.tcl: clock gate [[$driver getInst] getName] is $buffer_cell, the largest, and its pins are over $::eco_clock_slew_ps ps"
+        }
+        set larger [lindex $gates [expr {$step + 1}]]
+        if {![[$driver getInst] swapMaster [[ord::get_db] findMaster $larger]]} {
+            error "eco.tcl: [[$driver getInst] getName] cannot take $larger"
+        }
+        puts $report "$net_name: [llength $names] pins, gate $buffer_cell sized to $larger"
+        continue
+    }
     set count [llength $names]
     insert_buffer \
         -buffer_cell $buffer_cell \
@@ -214,11 +287,70 @@ puts "eco.tcl: $split_nets scan-enable nets split onto $scan_buffers buffers"
 
 # Slew and capacitance first, on the extracted parasitics. Run 011 had 121
 # pins over the slew limit after routing, which the estimates had hidden.
-repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
+# The margins are the stage's own: on extracted parasitics the placement
+# stages' 20% put 31 buffers into run 018's routed database, which had one
+# pin over the limit, and two of them, BUFx2 on a clock gate's enable net,
+# took that path from +52.6 to -11.9 ps after the route.
+repair_design -slew_margin $::eco_slew_margin_pct -cap_margin $::eco_cap_margin_pct
 
-# Setup is repaired by sizing and pin swaps only. With buffering and gate
-# cloning as well, run 014's stage read -42.2 ps after its route, from
-# -15.3 ps before it, since every new cell moved its neighbours.
+estimate_reconnected_nets $block $connections_before "the slew repair"
+
+# Setup is repaired by sizing alone. With buffering and gate cloning as
+# well, run 014's stage read -42.2 ps after its route, from -15.3 ps before
+# it, since every new cell moved its neighbours. A pin swap moves a net onto
+# another pin of its cell, and the timer then drops the net's extracted
+# parasitics: on run 018's routed database, 24 swaps left 36 drivers
+# partially unannotated and read +7.3 ps, which the route would not keep.
+# Sizing keeps every net's pins, and with it the extracted wire.
+set annotation_mid [unannotated_drivers]
+
+# A resized cell's nets are routed again from nothing, and a long net comes
+# back on another route: on run 018's routed database the stage's first
+# version sized the BUFx6f driver of a 22-load net to BUFx10, and the net,
+# routed again, grew from 4.8 to 7.1 kohm in its segments, its far-end slew
+# from 178 to 241 ps and its wire delay from 56 to 80 ps, which took an
+# ld1_valid capture from +3.6 to -11.6 ps. Cells on a net whose pins span more than
+# eco_size_span_um keep their size, so that only short nets are rerouted.
+proc net_span_um {net dbu} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            set box [$pin getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+    }
+    if {[llength $xs] < 2} {
+        return 0.0
+    }
+    return [expr {(([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                   + ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])) / double($dbu)}]
+}
+set dbu [$block getDbUnitsPerMicron]
+set size_held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    if {[net_span_um $net $dbu] <= $::eco_size_span_um} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            lappend size_held $inst
+        }
+    }
+}
+puts "eco.tcl: [llength $size_held] cells on nets over $::eco_size_span_um um keep their size"
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup \
     -setup_margin $::eco_setup_margin_ps \
@@ -226,8 +358,18 @@ repair_timing -setup \
     -skip_buffering \
     -skip_gate_cloning \
     -skip_buffer_removal \
+    -skip_pin_swap \
     -verbose
 unset_case_analysis [get_ports scan_en]
+foreach inst $size_held {
+    $inst setDoNotTouch 0
+}
+set annotation_after [unannotated_drivers]
+if {[lindex $annotation_after 1] > [lindex $annotation_mid 1] || [lindex $annotation_after 0] > [lindex $annotation_mid 0]} {
+    error "eco.tcl: the setup repair left drivers without parasitics ($annotation_mid before, $annotation_after after)"
+}
+puts "eco.tcl: setup repaired with $annotation_after unannotated drivers, whole and partial"
+write_eco_summary $reports_dir/eco_repaired.txt
 
 # Hold misses are mended path by path (hold_guard.tcl), with a delay buffer
 # on the pin nearest the endpoint that has setup slack to spare. On run
@@ -235,6 +377,8 @@ unset_case_analysis [get_ports scan_en]
 # sd_data[16] port captures and took setup from -15.3 to -137.9 ps.
 mend_hold_paths $::hold_buffer_cell $::eco_hold_margin_ps $::hold_guard_ps $::eco_hold_rounds \
     $reports_dir/eco_hold_mend.txt
+estimate_reconnected_nets $block $connections_before "the hold mend"
+write_eco_summary $reports_dir/eco_mended.txt
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -245,11 +389,37 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
+set origins [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set origins [$inst getName] [$inst getLocation]
+    }
+}
 set_placement_padding -global -left $::place_pad_sites -right $::place_pad_sites
 detailed_placement
 foreach inst $locked {
     $inst setPlacementStatus PLACED
 }
+# How far legalization moved the resized cells, since a cell moved far
+# lengthens every wire that it drives and loads
+set moved 0
+set farthest 0.0
+set farthest_name ""
+set dbu [$block getDbUnitsPerMicron]
+dict for {name origin} $origins {
+    set inst [$block findInst $name]
+    lassign $origin x0 y0
+    lassign [$inst getLocation] x1 y1
+    set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+    if {$distance > 0} {
+        incr moved
+    }
+    if {$distance > $farthest} {
+        set farthest $distance
+        set farthest_name $name
+    }
+}
+puts [format "eco.tcl: legalization moved %d cells, the farthest %.2f um (%s)" $moved $farthest $farthest_name]
 check_placement -verbose
 global_connect
 
@@ -383,6 +553,8 @@ puts $summary [format "%-28s %12d" nets_rerouted $rerouted]
 puts $summary [format "%-28s %12d" nets_retried $retried]
 puts $summary [format "%-28s %12d" router_violations $violations]
 puts $summary [format "%-28s %12d" route_rounds $route_rounds]
+puts $summary [format "%-28s %12d" cells_moved $moved]
+puts $summary [format "%-28s %12.2f" farthest_move_um $farthest]
 close $summary
 
 set_case_analysis 0 [get_ports scan_en]
