@@ -13,9 +13,11 @@
 # Each clock cell of the net is sized, from the root down, so that the mean
 # late arrival at the sinks below it comes nearest the mean over all
 # sinks. A size is kept only if it improves that by at least min_gain_ps
-# and the slew at the cell's output and at every load pin of its output
-# net stays under slew_limit_ps at the slow corner. Sizing keeps the cell's function and pins, so the netlist and
-# the clock gating are unchanged; only the masters differ.
+# and the slew at the cell's output stays under slew_limit_ps at the slow
+# corner. A sweep from the leaves up then sizes up every cell whose load
+# pins are over sweep_limit_ps (clock_slew_sweep). Sizing keeps the cell's
+# function and pins, so the netlist and the clock gating are unchanged;
+# only the masters differ.
 
 # The size list that a master belongs to, or {} for a cell that is no
 # clock buffer or gate
@@ -118,10 +120,11 @@ proc clock_mean_arrival {pins} {
     return [expr {$total / [llength $pins]}]
 }
 
-# Worst slew at the slow corner over the cell's output and every load pin
-# of its output net. Run 018 bounded the output pin alone: an ICGx1 clone
-# read 50.7 ps there while its two sinks, over the wire, read 77 ps at SS
-# on the estimate and 60.5 ps at TT after routing, over the TT limit.
+# Worst slew at the slow corner at the cell's output, and with with_loads
+# at every load pin of its output net as well. The output pin alone does
+# not hold the clock pins: in run 018 an ICGx1 clone read 50.7 ps there
+# while its two sinks, over the wire, read 77 ps at SS on the estimate and
+# 60.5 ps at TT after routing, over the TT limit.
 proc clock_pin_worst_slew {pin corner inst_name} {
     set worst 0.0
     foreach vertex [$pin vertices] {
@@ -136,7 +139,7 @@ proc clock_pin_worst_slew {pin corner inst_name} {
     return $worst
 }
 
-proc clock_output_slew {inst corner} {
+proc clock_output_slew {inst corner {with_loads 1}} {
     set worst 0.0
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal]} {
@@ -145,7 +148,7 @@ proc clock_output_slew {inst corner} {
         set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
         set worst [expr {max($worst, [clock_pin_worst_slew $pin $corner [$inst getName]])}]
         set net [$iterm getNet]
-        if {$net eq "NULL"} {
+        if {$net eq "NULL" || !$with_loads} {
             continue
         }
         foreach load [$net getITerms] {
@@ -157,6 +160,8 @@ proc clock_output_slew {inst corner} {
             if {$load_pin eq "NULL" || $load_pin eq ""} {
                 error "clock_balance.tcl: no timing pin $name"
             }
+            # The arrival brings the timer's slews up to the pin
+            clock_late_arrival $load_pin
             set worst [expr {max($worst, [clock_pin_worst_slew $load_pin $corner [$inst getName]])}]
         }
     }
@@ -177,7 +182,61 @@ proc clock_sample {pins count} {
     return $picked
 }
 
-proc balance_clock_tree {net_name families skip_cells passes sample tolerance_ps min_gain_ps slew_limit_ps corner report} {
+# A cell is sized while its parent's children are still to come, so a
+# parent's load can grow after its own slew was judged: in run 019's clock
+# tree stage a BUFx3 leaf buffer kept three clock gate clones that the
+# balance had sized up to ICGx8DC, ICGx6p67DC and ICGx2p67DC, and their
+# CLK pins read 80.9 ps at SS and 57.0 ps at TT at global route. The sweep
+# goes from the leaves up, twice, and sizes each cell whose worst load pin
+# is over the bound up to the smallest size in its list that meets it.
+proc clock_slew_sweep {net families slew_limit_ps corner out} {
+    set db [ord::get_db]
+    set swept 0
+    for {set round 1} {$round <= 2} {incr round} {
+        foreach entry [lreverse [clock_tree_cells $net $families]] {
+            set inst [lindex $entry 0]
+            if {[$inst isDoNotTouch]} {
+                continue
+            }
+            set slew [clock_output_slew $inst $corner]
+            if {$slew <= $slew_limit_ps} {
+                continue
+            }
+            set original [$inst getMaster]
+            set family [clock_size_family [$original getName] $families]
+            set best $original
+            set best_slew $slew
+            foreach name [lrange $family [expr {[lsearch -exact $family [$original getName]] + 1}] end] {
+                set master [$db findMaster $name]
+                if {$master eq "NULL"} {
+                    error "clock_balance.tcl: no master $name"
+                }
+                clock_swap_master $inst $master
+                set trial [clock_output_slew $inst $corner]
+                if {$trial < $best_slew} {
+                    set best $master
+                    set best_slew $trial
+                }
+                if {$trial <= $slew_limit_ps} {
+                    break
+                }
+            }
+            clock_swap_master $inst $best
+            if {$best ne $original} {
+                incr swept
+                puts $out [format "slew sweep %d: %-40s %-24s %-24s %7.1f %7.1f" $round [$inst getName] \
+                    [$original getName] [$best getName] $slew $best_slew]
+            }
+            if {$best_slew > $slew_limit_ps} {
+                puts $out [format "slew sweep %d: %-40s stays at %.1f ps, over the bound at its largest size" \
+                    $round [$inst getName] $best_slew]
+            }
+        }
+    }
+    return $swept
+}
+
+proc balance_clock_tree {net_name families skip_cells passes sample tolerance_ps min_gain_ps slew_limit_ps sweep_limit_ps corner report} {
     set block [ord::get_db_block]
     set db [ord::get_db]
     set net [$block findNet $net_name]
@@ -237,7 +296,7 @@ proc balance_clock_tree {net_name families skip_cells passes sample tolerance_ps
             set family [clock_size_family [$original getName] $families]
             set best $original
             set best_error [expr {abs($before)}]
-            set best_slew [clock_output_slew $inst $corner]
+            set best_slew [clock_output_slew $inst $corner 0]
             foreach name $family {
                 if {$name eq [$original getName]} {
                     continue
@@ -248,7 +307,7 @@ proc balance_clock_tree {net_name families skip_cells passes sample tolerance_ps
                 }
                 clock_swap_master $inst $master
                 set error [expr {abs([clock_mean_arrival $probe] - $target)}]
-                set slew [clock_output_slew $inst $corner]
+                set slew [clock_output_slew $inst $corner 0]
                 if {$slew <= $slew_limit_ps && $error < $best_error - $min_gain_ps} {
                     set best $master
                     set best_error $error
@@ -264,13 +323,15 @@ proc balance_clock_tree {net_name families skip_cells passes sample tolerance_ps
             }
         }
     }
+    set swept [clock_slew_sweep $net $families $sweep_limit_ps $corner $out]
     set arrivals [lmap pin $all {clock_late_arrival $pin}]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
     set spread [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
     # Nets estimated one by one leave the estimator in a state that
     # insert_buffer refuses (EST-0104); a whole estimate clears it
     estimate_parasitics -placement
-    puts $out [format "after %d passes: %d cells resized, mean %.1f, spread %.1f" $passes $resized $mean $spread]
+    puts $out [format "after %d passes and the slew sweep: %d cells resized, %d sized up for slew, mean %.1f, spread %.1f" \
+        $passes $resized $swept $mean $spread]
     close $out
-    puts "clock_balance.tcl: $resized clock cells resized, mean [format %.1f $mean], spread [format %.1f $spread]"
+    puts "clock_balance.tcl: $resized clock cells resized, $swept sized up for slew, mean [format %.1f $mean], spread [format %.1f $spread]"
 }

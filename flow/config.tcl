@@ -167,26 +167,24 @@ set ::port_branch_buffer     BUFx2_ASAP7_75t_R
 # Branch balance (clock_balance.tcl): the tree's buffers, leaf buffers and
 # clock gate clones are sized within their lists, from the root down, until
 # the mean arrival below each comes within the tolerance of the mean of all
-# sinks. A size must gain at least 1 ps and keep the slew at SS, at the
-# cell's output and at every load pin of its net, under the bound below.
-# Each cell's mean is read on up to 24 sinks spread over its branch; two
-# passes take up what a parent's new input load moved.
+# sinks. A size must gain at least 1 ps and keep the cell's output slew at
+# SS under 60 ps. Each cell's mean is read on up to 24 sinks spread over its
+# branch; two passes take up what a parent's new input load moved.
 #
-# The bound comes from run 018, which bounded the output pin alone at 60 ps
-# and missed the 60 ps TT clock-pin limit by 0.5 ps. There the worst clock
-# pin read 91.6 ps at SS and 60.5 ps at TT after routing (TT/SS = 0.66),
-# and the worst TT clock-pin slew grew from 54.4 ps on the clock tree
+# A sweep from the leaves up then sizes up each cell whose load pins are
+# over the sweep bound at SS on the estimate. The output bound alone let an
+# ICGx1 clone put two clock pins at 60.5 ps TT in run 018. There the worst
+# clock pin read 91.6 ps at SS and 60.5 ps at TT after routing (TT/SS =
+# 0.66), and the worst TT clock-pin slew grew from 54.4 ps on the clock tree
 # stage's estimate to 60.5 ps routed (x 1.11). A sink bound of 70 ps at SS
-# on the estimate so gives about 70 x 0.66 x 1.11 = 51 ps at TT routed,
-# 9 ps inside the limit.
-set ::clock_balance_families [list \
-    [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_L}] \
-    [lmap size {1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC} {string cat ICGx $size _ASAP7_75t_L}]]
-set ::clock_balance_passes      2
-set ::clock_balance_sample      24
-set ::clock_balance_tolerance_ps 3.0
-set ::clock_balance_gain_ps     1.0
-set ::clock_balance_slew_ps     70.0
+# on the estimate so gives about 70 x 0.66 x 1.11 = 51 ps at TT routed.
+# Run 019 put the 70 ps sink bound into the balance passes themselves: its
+# clock pins passed (55.6 ps at TT), but setup at sign-off fell from -5.1
+# to -17.6 ps on another set of paths. Whether the bound caused that is not
+# known; the passes keep run 018's output bound, with which setup was best,
+# and the sweep alone holds the sinks.
+set ::clock_balance_slew_ps     60.0
+set ::clock_sweep_slew_ps       70.0
 
 # Useful skew, each use with its reason:
 # - commit_age launches the allocation paths into the load queue entries,

@@ -67,7 +67,7 @@ estimate_parasitics -placement
 sta::find_timing_cmd 1
 balance_clock_tree $::clock_leaf_net $::clock_balance_families {} \
     $::clock_balance_passes $::clock_balance_sample $::clock_balance_tolerance_ps \
-    $::clock_balance_gain_ps $::clock_balance_slew_ps $::corner_slow \
+    $::clock_balance_gain_ps $::clock_balance_slew_ps $::clock_sweep_slew_ps $::corner_slow \
     $reports_dir/cts_clock_balance.txt
 
 # ----------------------------------------------------------------------------

@@ -119,13 +119,11 @@ mend_hold_paths $::hold_buffer_cell $::grt_mend_margin_ps $::hold_guard_ps $::ho
     $reports_dir/grt_hold_mend_after_setup.txt
 reroute_changed mend
 
-# The second setup repair sizes and buffers again, and nothing after it
-# looked at slew: run 018 signed off with drn_addr[10]/D at 322.3 ps at SS,
-# a NAND2x1 over 103 um of wire that the setup repair had left. Slew and
-# capacitance are repaired once more, last.
-estimate_parasitics -global_routing
-repair_design -slew_margin $::repair_slew_margin_pct -cap_margin $::repair_cap_margin_pct
-reroute_changed slew_last
+# No slew repair follows. Run 018 signed off with drn_addr[10]/D at 322.3
+# ps at SS, a NAND2x1 over 103 um of wire, where this stage's estimate had
+# no pin over the limit (grt_electrical.txt empty), so a repair here cannot
+# see it; the ECO stage repairs slew on extracted parasitics. Run 019 had a
+# last repair_design here (16 buffers) and signed off with no slew miss.
 
 check_placement -verbose
 global_connect
