@@ -183,6 +183,13 @@ set ::port_branch_buffer     BUFx2_ASAP7_75t_R
 # to -17.6 ps on another set of paths. Whether the bound caused that is not
 # known; the passes keep run 018's output bound, with which setup was best,
 # and the sweep alone holds the sinks.
+set ::clock_balance_families [list \
+    [lmap size {2 3 4 4f 5 6f 8 10 12 12f 16f 24} {string cat BUFx $size _ASAP7_75t_L}] \
+    [lmap size {1 2 2p67DC 3 4 4DC 5 5p33DC 6p67DC 8DC} {string cat ICGx $size _ASAP7_75t_L}]]
+set ::clock_balance_passes      2
+set ::clock_balance_sample      24
+set ::clock_balance_tolerance_ps 3.0
+set ::clock_balance_gain_ps     1.0
 set ::clock_balance_slew_ps     60.0
 set ::clock_sweep_slew_ps       70.0
 
