@@ -37,6 +37,9 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 018c  branch balance (trial)    global rt.  -92.5      -0.59      +8.9      0          --     --              --
 018d  setup after hold (trial)  global rt.  -22.6      -0.29      +7.5      0          --     --              --
 018   balance, sign-off         sign-off    -5.1       -0.01      +3.7      0          0      50,720          7,887
+019a  ECO, no guard, on 018     ECO route   -11.9      -0.12      --        0          0      --              --
+019   sink slew bound, sign-off sign-off    -17.6      -0.26      +4.1      0          0      50,690          7,886
+019b  guarded ECO on 019        ECO route   -5.2       -0.008     +2.2      0          0      50,715          7,891
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use
