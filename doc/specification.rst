@@ -442,6 +442,15 @@ at SS and from 30.5 to 24.1 ps at FF (run 018). Gate clones with one or two
 sinks stay up to 25 ps early, since the slowest gate is still too fast for
 them; the balance adds no delay cells.
 
+The output bound does not hold the clock pins: in run 018 an ICGx1 clone
+that the balance chose read 50.7 ps at its output and 77 ps at its two
+sinks at SS on the estimate, and 60.5 ps at TT after routing. A sweep from
+the leaves up therefore follows the balance and sizes up every clock cell
+whose load pins are over 70 ps at SS on the estimate, to the smallest size
+of its kind that meets it. Run 018's ratios (TT/SS of 0.66 at the worst
+clock pin, and 1.11 from the estimate to the routed wires) put 70 ps at SS
+on the estimate at about 51 ps at TT after routing.
+
 The targets below follow. Skew is taken over the balanced sinks, which are
 every register and SRAM but the useful-skew registers listed at the end of
 this section, and over each sink's mean of early and late arrival. The port budgets of section 5 count from the mean
