@@ -169,13 +169,19 @@ $(REPORTS)/route_slvt.txt: $(BUILD_DIR)/5_route.odb scripts/slvt_report.tcl
 
 eco: $(REPORTS)/eco_slvt.txt
 
+# Rounds of the ECO stage at most, each on the last one's routed database
+# (scripts/eco_rounds.sh keeps the best). On run 019's routed database one
+# round took setup from -17.5 to -5.25 ps; the paths left ran through cells
+# that the first round's size guard held.
+ECO_ROUNDS := 3
+
 $(STAMPS)/eco.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
-	@$(STAMP) $@ -s ROUTE_THREADS=$(ROUTE_THREADS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
-	    -t flow/eco.tcl flow/eco_extract.tcl $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
+	@$(STAMP) $@ -s ROUTE_THREADS=$(ROUTE_THREADS) -s ECO_ROUNDS=$(ECO_ROUNDS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
+	    -t flow/eco.tcl flow/eco_extract.tcl scripts/eco_rounds.sh $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.inputs.sha
 	$(call run_logged,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_extract.tcl,eco_extract)
-	$(call run_logged,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco.tcl,eco)
+	$(call run_logged,scripts/eco_rounds.sh $(ECO_ROUNDS) $(ROUTE_THREADS),eco)
 	@scripts/check_stage_log.sh $(LOGS)/eco.log || { rm -f $@; exit 1; }
 	@cat $(REPORTS)/eco.txt
 

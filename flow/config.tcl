@@ -267,8 +267,13 @@ set ::eco_hold_margin_ps     5
 # resized cell's nets are routed again and a long net can come back slower
 # (eco.tcl). The span is the half-perimeter of the pins' locations. On run
 # 018's routed database the sizing reached +4.8 ps at a 40 um bound, as
-# with none, and -0.4 ps at 20 um, which held 33,939 cells.
-set ::eco_size_span_um       40
+# with none, and -0.4 ps at 20 um, which held 33,939 cells. One bound a
+# round of the stage, the last for any later round. On run 019's routed
+# database the paths left after the first round ran through cells on nets
+# over 40 um; a later round has only those few endpoints to repair, so few
+# long nets are routed again, and scripts/eco_rounds.sh drops a round that
+# does not better the last.
+set ::eco_size_span_um       {40 80}
 
 # Slew and capacitance margins on extracted parasitics: only pins near
 # their limit are repaired

@@ -10,6 +10,17 @@ set_thread_count $::threads
 set reports_dir $::build_dir/reports
 file mkdir $reports_dir
 
+# One round of the stage (scripts/eco_rounds.sh runs them, each in a
+# process of its own): it repairs the database ECO_FROM on the parasitics
+# ECO_FROM.spef, routes, and writes ECO_TO.odb and ECO_TO.spef. Its reports
+# carry the round's tag (eco_r1.txt and so on).
+set eco_round [setting_from_env ECO_ROUND 1]
+set eco_from  [setting_from_env ECO_FROM 5_route]
+set eco_to    [setting_from_env ECO_TO 5_3_eco_r$eco_round]
+set eco_tag   _r$eco_round
+set eco_span_um [lindex $::eco_size_span_um [expr {min($eco_round, [llength $::eco_size_span_um]) - 1}]]
+puts "eco.tcl: round $eco_round, from $eco_from, to $eco_to, size guard over $eco_span_um um"
+
 # ----------------------------------------------------------------------------
 # Database and extracted parasitics
 # ----------------------------------------------------------------------------
@@ -23,7 +34,7 @@ foreach {corner libs} [list $::corner_slow $::libs_slow $::corner_fast $::libs_f
         read_liberty -corner $corner $lib
     }
 }
-read_db $::build_dir/5_route.odb
+read_db $::build_dir/$eco_from.odb
 foreach pattern $::dont_use {
     set cells [get_lib_cells -quiet $pattern]
     if {[llength $cells]} {
@@ -32,6 +43,16 @@ foreach pattern $::dont_use {
 }
 source $::rc_tcl
 set_wire_rc -clock -layer $::clock_wire_layer
+
+# Extracted in a process apart (eco_extract.tcl, or the last round), and
+# read before the constraints: their port budgets take as reference the
+# register nearest the mean clock arrival at the time they are read. On run
+# 020's clock tree database, read with no parasitics they chose another
+# register than with the placement estimate, and setup at SS moved by
+# 1.6 ps (SS and FF loaded) and 0.4 ps (SS alone).
+foreach corner [list $::corner_slow $::corner_fast $::corner_typical] {
+    read_spef -corner $corner $::build_dir/$eco_from.spef
+}
 
 # scan_en stays free, so that repair_design sees the slew of the scan-enable
 # nets: with the mode's constant it skips them, and sign-off found 828 SE
@@ -71,12 +92,8 @@ proc write_eco_summary {path} {
     close $summary
 }
 
-# Extracted in a process apart (eco_extract.tcl), which the Makefile runs first
-foreach corner [list $::corner_slow $::corner_fast $::corner_typical] {
-    read_spef -corner $corner $::build_dir/5_route.spef
-}
 puts "eco.tcl: before repair, on extracted parasitics"
-write_eco_summary $reports_dir/eco_before.txt
+write_eco_summary $reports_dir/eco_before$eco_tag.txt
 
 # ----------------------------------------------------------------------------
 # Net signatures
@@ -196,7 +213,7 @@ foreach pin [get_pins -hierarchical */CLK] {
         dict lappend over [get_full_name $net] [list [get_full_name $pin] $slew]
     }
 }
-set report [open $reports_dir/eco_clock_slew.txt w]
+set report [open $reports_dir/eco_clock_slew$eco_tag.txt w]
 puts $report "clock pins over $::eco_clock_slew_ps ps at $::corner_typical: [dict size $over] nets of $clock_pins pins"
 set dbu [$block getDbUnitsPerMicron]
 dict for {net_name entries} $over {
@@ -257,7 +274,7 @@ foreach pin [get_pins -hierarchical */SE] {
 set dbu [$block getDbUnitsPerMicron]
 set split_nets 0
 set scan_buffers 0
-set report [open $reports_dir/eco_scan_enable.txt w]
+set report [open $reports_dir/eco_scan_enable$eco_tag.txt w]
 puts $report "scan-enable nets with SE pins over $::eco_scan_enable_slew_ps ps at $::corner_slow"
 dict for {net_name pins} $scan_nets {
     set worst 0.0
@@ -338,7 +355,7 @@ foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
         continue
     }
-    if {[net_span_um $net $dbu] <= $::eco_size_span_um} {
+    if {[net_span_um $net $dbu] <= $eco_span_um} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -349,7 +366,7 @@ foreach net [$block getNets] {
         }
     }
 }
-puts "eco.tcl: [llength $size_held] cells on nets over $::eco_size_span_um um keep their size"
+puts "eco.tcl: [llength $size_held] cells on nets over $eco_span_um um keep their size"
 
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup \
@@ -369,16 +386,16 @@ if {[lindex $annotation_after 1] > [lindex $annotation_mid 1] || [lindex $annota
     error "eco.tcl: the setup repair left drivers without parasitics ($annotation_mid before, $annotation_after after)"
 }
 puts "eco.tcl: setup repaired with $annotation_after unannotated drivers, whole and partial"
-write_eco_summary $reports_dir/eco_repaired.txt
+write_eco_summary $reports_dir/eco_repaired$eco_tag.txt
 
 # Hold misses are mended path by path (hold_guard.tcl), with a delay buffer
 # on the pin nearest the endpoint that has setup slack to spare. On run
 # 014's routed database repair_timing -hold strung eleven BUFx2 on the
 # sd_data[16] port captures and took setup from -15.3 to -137.9 ps.
 mend_hold_paths $::hold_buffer_cell $::eco_hold_margin_ps $::hold_guard_ps $::eco_hold_rounds \
-    $reports_dir/eco_hold_mend.txt
+    $reports_dir/eco_hold_mend$eco_tag.txt
 estimate_reconnected_nets $block $connections_before "the hold mend"
-write_eco_summary $reports_dir/eco_mended.txt
+write_eco_summary $reports_dir/eco_mended$eco_tag.txt
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -477,7 +494,7 @@ puts "eco.tcl: $scan_rerouted more nets with $::eco_reroute_pins pins lose their
 incr rerouted $scan_rerouted
 
 global_route -end_incremental \
-    -congestion_report_file $reports_dir/eco_congestion.rpt
+    -congestion_report_file $reports_dir/eco_congestion$eco_tag.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed route
@@ -513,7 +530,7 @@ set retried 0
 while 1 {
     incr route_rounds
     utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports_dir/eco_drc.rpt -verbose 1} message]
+    set failed [catch {detailed_route -output_drc $reports_dir/eco_drc$eco_tag.rpt -verbose 1} message]
     set route_log [utl::teeStringEnd]
     if {!$failed} {
         break
@@ -542,12 +559,12 @@ if {![design_is_routed]} {
 # In run 014 the ECO stage extracted first, and its GDS failed DRC on
 # 13,989 V1 enclosures in M2 where the patches had been (run 016: 111,192
 # patch rectangles in the routed DEF's nets before extraction, none after).
-write_db $::build_dir/5_3_eco.odb
+write_db $::build_dir/$eco_to.odb
 
-extract_corners $::build_dir/5_3_eco.spef
+extract_corners $::build_dir/$eco_to.spef
 puts "eco.tcl: after repair, on extracted parasitics"
-write_eco_summary $reports_dir/eco.txt
-set summary [open $reports_dir/eco.txt a]
+write_eco_summary $reports_dir/eco$eco_tag.txt
+set summary [open $reports_dir/eco$eco_tag.txt a]
 puts $summary [format "%-28s %12d" nets_changed $changed]
 puts $summary [format "%-28s %12d" nets_rerouted $rerouted]
 puts $summary [format "%-28s %12d" nets_retried $retried]
@@ -559,9 +576,9 @@ close $summary
 
 set_case_analysis 0 [get_ports scan_en]
 report_checks -path_delay max -scenes $::corner_slow -group_path_count 5 \
-    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports_dir/eco_setup.txt
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports_dir/eco_setup$eco_tag.txt
 report_checks -path_delay min -scenes $::corner_fast -group_path_count 5 \
-    -format full_clock_expanded -digits 1 > $reports_dir/eco_hold.txt
+    -format full_clock_expanded -digits 1 > $reports_dir/eco_hold$eco_tag.txt
 unset_case_analysis [get_ports scan_en]
-report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco_electrical.txt
+report_check_types -max_slew -max_capacitance -violators > $reports_dir/eco_electrical$eco_tag.txt
 report_design_area
