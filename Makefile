@@ -172,8 +172,10 @@ eco: $(REPORTS)/eco_slvt.txt
 # Rounds of the ECO stage at most, each on the last one's routed database
 # (scripts/eco_rounds.sh keeps the best). On run 019's routed database one
 # round took setup from -17.5 to -5.25 ps; the paths left ran through cells
-# that the first round's size guard held.
-ECO_ROUNDS := 3
+# that the first round's size guard held. The rounds end at the first one
+# that does not better the last, so the bound only caps the stage's time
+# when each round gains a little and none reaches zero.
+ECO_ROUNDS := 5
 
 $(STAMPS)/eco.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
 	@$(STAMP) $@ -s ROUTE_THREADS=$(ROUTE_THREADS) -s ECO_ROUNDS=$(ECO_ROUNDS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
