@@ -40,6 +40,8 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 019a  ECO, no guard, on 018     ECO route   -11.9      -0.12      --        0          0      --              --
 019   sink slew bound, sign-off sign-off    -17.6      -0.26      +4.1      0          0      50,690          7,886
 019b  guarded ECO on 019        ECO route   -5.2       -0.008     +2.2      0          0      50,715          7,891
+020   release, stopped          clock tree  -20.9      -0.13      -19.2     --         --     --              --
+021a  ECO round 1, copy          sign-off    -4.0       -0.004     +4.8      0          0      --              --
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use

@@ -11,17 +11,17 @@ times in the SoC.
 
 ![Routed layout before fill, run 018](runs/018-layout.png)
 
-**The design is not signed off.** Run 018 built commit 36999f9 from a clean
-checkout with an empty build folder, with the clock tree's branch balance
-and a second setup repair at global route. Setup at SS misses by 5.1 ps on 3
-of 16,588 endpoints, all on the load checks' cycle-2 forward selects (run
-017: 25.4 ps on 23). Two new misses came with the branch balance and the
-second repair: clock-pin slew at TT is 60.5 ps against 60 on two pins, and
-one data pin has 322.3 ps of slew at SS against 320. Hold, port-register
-skew, port buffers, DRC, LVS, equivalence, gate simulation, IR drop and
-power pass. The final database is the routed one, since the ECO stage's
-repairs cost setup. Release 1.0 (run 017, tag `v1.0`) remains the last
-release.
+**The design is not signed off.** Run 021 builds commit d1bb180 from a
+clean checkout with an empty build folder, with the ECO stage in rounds as
+the default; when this was written its ECO stage was in its second round
+(`runs/021-eco-rounds.rst`). Its routed database read -7.1 ps of setup at
+SS on the ECO stage's extraction and its first round -4.3 ps, with hold
+passing. That first round's database, finished and signed off in a copy of
+the run's build folder, read setup at SS -4.0 ps on 1 of 16,588 endpoints
+(`ld1_addr[38]` to `u_load_check1.search_match[13]`) and passed every other
+check that had reported by then. The targets table below is still that of
+run 018, the last run whose sign-off ended. Release 1.0 (run 017, tag
+`v1.0`) remains the last release.
 
 ## Targets and results
 
@@ -66,33 +66,37 @@ Closed: the specification and its review table, the protocol model, the
 frozen RTL at full size, the testbench with its reference model and its
 bad-input runs, the constraints of both modes, synthesis, floorplan, power
 grid, scan, placement with a buffer at every port, the leaf-driver clock
-tree with its branch balance (specification, section 6.4), routing, GDS,
-the hand-off views, and every sign-off check but setup slack, clock-pin slew
-and slew. Open, each in `signoff/pending` with its figure and cause:
+tree with its branch balance and sink-slew sweep (specification, section
+6.4), routing, the ECO stage in rounds, GDS, the hand-off views, and every
+sign-off check but setup slack. Clock-pin slew and slew, open after run
+018, passed at run 019's sign-off (48.0 ps at TT; no pin over 320 ps). Open,
+each in `signoff/pending` with its figure and cause:
 
-- setup at SS on 3 endpoints, -5.1 ps (run 018), all on the load checks'
-  forward selects into `fwd1_data[37]`, `fwd1_hit` and `fwd0_data[24]`; the
-  worst is 21 cells deep, all LVT, with 11.9 ps of clock skew still against
-  it. Four attempts have not closed it: the leaf-driver clock tree with
-  useful skew (runs 012 to 014, -15.3 ps), ECO sizing after routing (run
-  016, -24.0 ps after its route), hold mending by path at global route (run
-  017, -25.4 ps), and the branch balance with the forwarding registers
-  clocked late and a second setup repair at global route (run 018, -5.1 ps);
-- clock-pin slew at TT, 60.5 ps on two pins below an ICGx1 clone that the
-  branch balance chose, since it bounds slew at 60 ps at SS on estimated
-  wires (run 018);
-- slew at SS, 322.3 ps at `drn_addr[10]/D`, a 103 um wire from a NAND2x1,
-  with no slew repair after global route's second setup repair (run 018);
+- setup at SS. Attempts so far: the leaf-driver clock tree with useful skew
+  (runs 012 to 014, -15.3 ps), ECO sizing after routing (run 016, -24.0 ps
+  after its route), hold mending by path at global route (run 017, -25.4
+  ps), the branch balance with the forwarding registers clocked late and a
+  second setup repair at global route (run 018, -5.1 ps), the guarded ECO
+  stage (run 019's routed database, -17.5 to -5.25 ps on sign-off-like STA),
+  and the ECO stage in rounds (run 021, -4.0 ps at sign-off after its first
+  round; the release run was still going when this was written);
 - the load queue's position, in the middle band rather than against the
   south edge (runs 005 and 018).
 
-The ECO stage (`make eco`) converges. Its GDS failed DRC in run 014 because
-the stage extracted parasitics before it wrote its database, and extraction
-drops the router's patch shapes. Since run 016 it writes the database first,
-and its GDS then passed DRC and LVS on run 014's routed database. Its repairs
-took setup there from -15.3 to -24.0 ps, because the nets that they change
-lose their extracted parasitics, so `make finish`, `make signoff` and `make
-views` take the routed database (`ECO=0`).
+The ECO stage (`make eco`) is the default of `make finish`, `make signoff`
+and `make views` (`ECO=1`). It extracts the routed database in an OpenROAD
+process of its own, then runs in rounds (`scripts/eco_rounds.sh`, at most
+5), each in a process of its own on the last round's routed database and
+parasitics: clock-pin slew and scan-enable nets, slew at 5% margins, setup
+by sizing alone (pin swaps leave the swapped nets without extracted
+parasitics, run 019's record, section 2), hold mending, legalization, and a
+detailed route of the nets that changed. Cells on nets spanning over 40 um
+(80 um after the first round) keep their size, since a long net routed again
+can come back slower. A round is scored by the worst of setup at SS and hold
+at FF and SS on its own extraction; the rounds end at zero, at a round that
+does not better the best, or after the fifth, and the best database, the
+routed one included, is kept (`build/mdu/reports/eco_rounds.txt`). The SLVT
+report runs after it.
 
 The project's own checks stand in where the command measures nothing: the
 floorplan and scan check (`make check-floorplan`), the scan shift simulation
