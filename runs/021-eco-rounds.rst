@@ -109,9 +109,13 @@ choice of round was made by hand.
         fail setup/func/SS: -0.003967 ns (at least 0), ld1_addr[38] to
         u_load_check1.search_match[13]$_DFF_P_/D; 1 of 16588 endpoints miss
 
-Every other group that had reported by the time of writing passed: size,
-placement, structure, design, grid, crossings, equivalence, coverage,
-bench, macros, parasitics, electrical, corners and LVS. The stage's own
+The verdict, after 37 minutes::
+
+    SIGNOFF OPEN mdu (not signed off): 27 passed; open: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Every group but slack passed, DRC, LVS, clocks, electrical, IR drop, power
+and gate simulation among them; hold passed at +4.8 ps at FF, +7.7 ps at TT
+and +8.1 ps at SS. The stage's own
 view (-4.3 ps) and sign-off (-4.0 ps) agree within 0.3 ps here; on run
 019's routed database they differed by 5 ps (run 019's record, section 3).
 

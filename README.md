@@ -18,8 +18,8 @@ the default; when this was written its ECO stage was in its second round
 SS on the ECO stage's extraction and its first round -4.3 ps, with hold
 passing. That first round's database, finished and signed off in a copy of
 the run's build folder, read setup at SS -4.0 ps on 1 of 16,588 endpoints
-(`ld1_addr[38]` to `u_load_check1.search_match[13]`) and passed every other
-check that had reported by then. The targets table below is still that of
+(`ld1_addr[38]` to `u_load_check1.search_match[13]`), SIGNOFF OPEN with
+27 groups passed and slack alone open. The targets table below is still that of
 run 018, the last run whose sign-off ended. Release 1.0 (run 017, tag
 `v1.0`) remains the last release.
 
