@@ -31,6 +31,10 @@ in run 020; a stage's result does not depend on that at a fixed thread
 count. Placement, at 44,752 cells, and the clock tree stage's figures are
 those of run 020.
 
+Outcome: the ECO stage closed setup in two rounds, and the database signed
+off with SIGNOFF PASS at commit 0f7e504, which differs from d1bb180 only in
+its pending list and records (section 3).
+
 ============== ================ ========= =======
 Stage          Start (UTC)      Seconds   Status
 ============== ================ ========= =======
@@ -41,8 +45,16 @@ place          12:53:17         1,041     0
 cts            13:10:38         3,314     0
 grt            14:05:52         4,374     0
 route          15:18:46         3,607     0
-eco            16:18:53         running   --
+eco            16:18:53         7,955     0
+finish         18:31:28         743       0
+views          18:43:51         379       0
+signoff        18:50:10         1,630     2
+views-compare  19:17:20         4         0
+power-split    19:17:24         174       0
 ============== ================ ========= =======
+
+The run took 6 h 31 min. Its sign-off status 2 is the verdict of section
+3: the commit's pending row for setup slack had nothing under it.
 
 1 Clock tree and global route
 =============================
@@ -71,15 +83,19 @@ Detailed routing ended with no violation, after its 0th iteration had
 2 The ECO stage
 ===============
 
-``reports/eco_rounds.txt`` of the run, so far (ps, on each round's own
+``reports/eco_rounds.txt`` of the run (ps, on each round's own
 extraction, with SS, FF and TT loaded together):
 
-====== ============ ============== ========== ========== ==========
-Round  From         To             Setup SS   Hold FF    Hold SS
-====== ============ ============== ========== ========== ==========
-0      --           ``5_route``    -7.1       +3.5       +7.7
-1      ``5_route``  ``5_3_eco_r1`` -4.3       +5.3       +8.0
-====== ============ ============== ========== ========== ==========
+====== ================ ================ ========== ========== ==========
+Round  From             To               Setup SS   Hold FF    Hold SS
+====== ================ ================ ========== ========== ==========
+0      --               ``5_route``      -7.1       +3.5       +7.7
+1      ``5_route``      ``5_3_eco_r1``   -4.3       +5.3       +8.0
+2      ``5_3_eco_r1``   ``5_3_eco_r2``   +9.2       +5.4       +8.1
+====== ================ ================ ========== ========== ==========
+
+Round 2 met setup and hold, the rounds ended, and round 2's database
+became ``5_3_eco``.
 
 Round 1 (size guard 40 um, 18,621 cells held): no clock net had a pin over
 the stage's 50 ps at TT; three scan-enable nets were split onto 22
@@ -91,8 +107,19 @@ with SE pins were routed again. The router's first pass reported 4,618
 violations over the whole die and took 16 minutes, and the route ended
 with none after 36 minutes: the route of a few hundred nets costs as much
 as a third of the full detailed route, and sets the stage's time, about
-an hour a round. Round 2 (guard 80 um) reached +9.5 ps on the estimate
-before its route.
+an hour a round.
+
+Round 2 (guard 80 um, 4,913 cells held) resized 8 cells (4 up, 4 to LVT)
+and reached +9.5 ps on the estimate; no clock net, scan-enable net or slew
+needed work, the hold mend added nothing, and legalization moved 3 cells by
+1.46 um at most. Its log reports 31 nets changed and none of them losing
+its detailed route, so those nets had no wires left when the stage looked;
+the likeliest cause, not checked, is that the resizer removes the wires of
+a resized cell's nets. The router routed them with the 199 scan-enable
+nets, to no violation after 48 minutes, and a count on ``5_3_eco_r1`` and
+``5_3_eco_r2`` found wires on every net with two or more pins; sign-off's
+LVS and routing checks passed on the result (section 3). Round 2 gained
+13.5 ps on its own extraction with those 8 cells.
 
 Round 1's database signed off in a copy
 ---------------------------------------
@@ -119,6 +146,85 @@ and +8.1 ps at SS. The stage's own
 view (-4.3 ps) and sign-off (-4.0 ps) agree within 0.3 ps here; on run
 019's routed database they differed by 5 ps (run 019's record, section 3).
 
+
+3 Finish and sign-off
+=====================
+
+The finish stage's own view of ``6_final`` read -2.4 ps of setup at SS
+and +8.5 ps of hold at FF; it had read -15.5 ps on round 1's database,
+which sign-off put at -4.0 ps, so it is pessimistic here by about 10 ps.
+The layout picture is ``021-layout.png``.
+
+The run's own sign-off, at commit d1bb180::
+
+    SIGNOFF FAIL mdu (not signed off): 26 passed; failed: slack; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The one failed item was the pending row for setup slack: "nothing fails
+under the pending row mdu:slack: remove the row". Commit 0f7e504 removed
+it; it changes ``signoff/pending`` and the records only, no input of a
+flow stage. A clean checkout of 0f7e504 with a copy of the run's build
+folder (the sign-off output left out) ran ``make signoff
+SIGNOFF_FLAGS=--record``; make rebuilt nothing and ran the sign-off
+command and the project's own checks::
+
+    SIGNOFF PASS mdu: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+with the floorplan check (no item failed, the load queue's position open
+on its pending row), the scan shift simulation (7,708 flops in 8 chains),
+the reset X-check and the SLVT report after synthesis, the clock tree,
+routing, the ECO stage and finish (0 each) passing. ``runs/signoff.csv``
+is that run's record. A ``make signoff`` of 0f7e504 from an empty build
+folder was not run.
+
+=================================== ==============================
+Sign-off figure (0f7e504)           Value
+=================================== ==============================
+Setup at SS / TT / FF, ps           +7.6 / +168.8 / +245.2
+Hold at SS / TT / FF, ps            +6.4 / +8.4 / +5.6
+Worst setup path                    ``ld1_addr[38]`` to ``u_load_check1.search_match[13]``
+Clock-pin slew, worst, ps           45.6 (limit 60)
+Port-register skew, ps              53.0 (limit 62.5)
+``clk`` insertion at SS, ps         268.2 mean
+Power at the workload (TT), mW      39.13; macros 22.0, clock 4.49, registers 4.19, logic 8.44
+IR drop, worse rail                 1.12% (7.8 mV)
+Placed cells, cell area             50,758, 7,893.6 um2
+Wire length, vias                   470,249 um, 660,096
+DRC, router violations              0, 0
+=================================== ==============================
+
+Clock figures after finish (``scripts/clock_report.tcl``):
+
+=================================== ==============================
+Figure                              Finish
+=================================== ==============================
+``clk`` balanced skew SS / FF, ps   53.4 / 34.4 (aim 50 / 35)
+``clk`` mean insertion SS / FF, ps  268.2 / 163.2
+``clk`` registers min / max SS, ps  215.2 / 310.9
+Worst clock pin at TT, ps (own)     49.5, none over 60
+Sinks per clock gate output         6.9 mean, 16 at most
+Hold buffers (repair, port, scan)   3,961 / 100 / 178 (+18 ECO)
+Clock buffers on ``clk``            580
+=================================== ==============================
+
+The balanced skew at SS grew from 42.6 ps after the tree and 44.5 ps at
+global route to 53.4 ps on extracted wires, over the specification's aim
+of 50 ps (section 6.4) by 3.4 ps; run 018 read 50.9 ps. Nothing was done
+about it in this run.
+
+Power split (``make power-split``, TT, the sign-off workload): 35.37 mW in
+all, macros 18.25 mW, clock network 4.49 mW, registers 4.19 mW,
+combinational logic 8.44 mW, of which the 4,239 hold, port and scan
+buffers draw 0.39 mW. Sign-off puts the macros at 22.0 mW and the whole at
+39.13 mW, as design review row R10 expects; the split reads the SRAMs'
+power from the kit's Liberty views of them, and sign-off from macro
+models that it writes itself (its power folder's ``macro0.lib`` and
+``macro1.lib``), and the 3.76 mW between them is that difference in the macros
+alone (the other groups agree to 0.01 mW).
+
+The views' comparison (``make views-compare``) found no port over its
+budget, and 676 port checks more than a few ps apart from sign-off, with
+269 undecided, as in runs 017 and 018: the FF model's input hold slack is
+about 35 ps above sign-off's.
 
 CI time
 =======

@@ -42,6 +42,7 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 019b  guarded ECO on 019        ECO route   -5.2       -0.008     +2.2      0          0      50,715          7,891
 020   release, stopped          clock tree  -20.9      -0.13      -19.2     --         --     --              --
 021a  ECO round 1, copy          sign-off    -4.0       -0.004     +4.8      0          0      --              --
+021   ECO rounds, sign-off      sign-off    +7.6       0          +5.6      0          0      50,758          7,894
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use

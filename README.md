@@ -9,50 +9,56 @@ on ASAP7 with RVT and LVT cells only, at an 800 MHz core clock, with about
 50,000 placed cells and 8 SRAM macros, and is hardened once and placed eight
 times in the SoC.
 
-![Routed layout before fill, run 018](runs/018-layout.png)
+![Routed layout before fill, run 021](runs/021-layout.png)
 
-**The design is not signed off.** Run 021 builds commit d1bb180 from a
-clean checkout with an empty build folder, with the ECO stage in rounds as
-the default; when this was written its ECO stage was in its second round
-(`runs/021-eco-rounds.rst`). Its routed database read -7.1 ps of setup at
-SS on the ECO stage's extraction and its first round -4.3 ps, with hold
-passing. That first round's database, finished and signed off in a copy of
-the run's build folder, read setup at SS -4.0 ps on 1 of 16,588 endpoints
-(`ld1_addr[38]` to `u_load_check1.search_match[13]`), SIGNOFF OPEN with
-27 groups passed and slack alone open. The targets table below is still that of
-run 018, the last run whose sign-off ended. Release 1.0 (run 017, tag
-`v1.0`) remains the last release.
+**SIGNOFF PASS at commit 0f7e504, on run 021's database.** Run 021 built
+commit d1bb180 from a clean checkout with an empty build folder, with every
+stage of `scripts/release_run.sh` and the ECO stage in rounds as the default
+(`runs/021-eco-rounds.rst`). Its ECO stage took setup at SS from -7.1 ps on
+the routed database to +9.2 ps in two rounds. Its own sign-off, at
+d1bb180, read SIGNOFF FAIL on one item alone: the pending row for setup
+slack, under which nothing failed any more. Commit 0f7e504 removed that row
+and changes no input of the flow; `make signoff` of 0f7e504 on a copy of
+run 021's build folder, where make rebuilt nothing, read SIGNOFF PASS with
+the scan shift simulation, the reset X-check, the floorplan check and the
+SLVT reports passing. A `make signoff` of 0f7e504 from an empty build
+folder has not been run. The load queue's position stays on the pending
+list of the project's floorplan check. Release 1.0 (run 017, tag `v1.0`)
+remains the last tagged release; `signoff run --release` was not run.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/`.
+Sign-off figures of run 021 are those of its database at commit 0f7e504.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS after the clock tree | 0 ps | -17.1 ps (TNS -0.10 ns) | 018 |
-| Core clock, setup at SS after global route | 0 ps | -8.9 ps (TNS -0.04 ns) | 018 |
-| Routing overflow at global route | none | none | 018 |
-| Detailed-route violations | none | none, in 21 minutes | 018 |
-| Core clock, setup at SS, sign-off | 0 ps | -5.1 ps, 3 of 16,588 endpoints (TNS -0.011 ns) | 018 |
-| Hold at FF and TT, sign-off | 0 ps | pass (+3.7 ps) | 018 |
-| Clock-pin slew at TT, sign-off | 60 ps | 60.5 ps on 2 pins, missed by 0.5 ps | 018 |
-| Port-register skew, sign-off | 62.5 ps at SS | pass (52.1 ps worst) | 018 |
-| `clk` skew over the balanced sinks (specification, section 6.4) | 50 ps at SS, 35 ps at FF | 50.9 ps and 29.4 ps, SS missed by 0.9 ps | 018 |
-| `clk` mean insertion delay | 300 ps at SS, 180 ps at FF | 267.1 ps and 162.4 ps | 018 |
-| Slew at SS, TT and FF, sign-off | 320 ps | 322.3 ps at one pin (SS), missed by 2.3 ps | 018 |
-| A buffer at each port, sign-off | every port that switches | pass, inputs and outputs | 018 |
-| DRC, LVS, routing, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass | 018 |
-| Power at the workload (TT) | reported | 39.13 mW (18.25 mW in the macros in the project's own split) | 018 |
-| Placed cells | about 50,000 | 44,752 at placement, 50,720 routed (ENTRIES = 30) | 018 |
-| Outline | 189.648 x 118.530 um, 22,470 to 22,490 um2 | 189.648 x 118.530 um, 22,479 um2 | 018 |
-| Utilization at floorplan | 46% | 45.91% | 018 |
-| Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 018 |
-| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing and finish | 018 |
+| Core clock, setup at SS after the clock tree | 0 ps | -20.9 ps (TNS -0.13 ns) | 021 |
+| Core clock, setup at SS after global route | 0 ps | -2.6 ps (TNS -0.006 ns) | 021 |
+| Routing overflow at global route | none | none | 021 |
+| Detailed-route violations | none | none, in 60 minutes | 021 |
+| Core clock, setup at SS, ECO stage (own extraction) | 0 ps | -7.1 ps routed, -4.3 ps after round 1, +9.2 ps after round 2 | 021 |
+| Core clock, setup at SS, sign-off | 0 ps | pass, +7.6 ps (+168.8 ps at TT, +245.2 ps at FF) | 021 |
+| Hold at SS, TT and FF, sign-off | 0 ps | pass, +5.6 ps at FF, +8.4 ps at TT, +6.4 ps at SS | 021 |
+| Clock-pin slew at TT, sign-off | 60 ps | pass, 45.6 ps worst | 021 |
+| Port-register skew, sign-off | 62.5 ps at SS | pass, 53.0 ps worst | 021 |
+| `clk` skew over the balanced sinks (specification, section 6.4) | 50 ps at SS, 35 ps at FF | 53.4 ps and 34.4 ps after finish (own clock report), SS over by 3.4 ps | 021 |
+| `clk` mean insertion delay | 300 ps at SS, 180 ps at FF | 268.2 ps and 163.2 ps | 021 |
+| Slew and capacitance at SS, TT and FF, sign-off | 320 ps | pass, no pin over | 021 |
+| A buffer at each port, sign-off | every port that switches | pass, inputs and outputs | 021 |
+| DRC, LVS, routing, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass | 021 |
+| Power at the workload (TT) | reported | 39.13 mW at sign-off, 22.0 mW of it in the macros (design review R10: about 22 mW) | 021 |
+| Placed cells | about 50,000 | 44,752 at placement, 50,758 after the ECO stage (ENTRIES = 30) | 021 |
+| Outline | 189.648 x 118.530 um, 22,470 to 22,490 um2 | 189.648 x 118.530 um, 22,479 um2 | 021 |
+| Utilization at floorplan | 46% | 45.91% | 021 |
+| Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 021 |
+| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing, the ECO stage and finish | 021 |
 | Load results per cycle | 2.0 | 2.000000 | bench workload |
 | Drains per cycle | 1.0 | 1.000000 | bench workload |
-| Coverage, lines and branches | 90% | 100% and 100% | 018 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | 018 |
-| Static IR drop | 3% per rail | pass, 1.12% on the worse rail | 018 |
+| Coverage, lines and branches | 90% | 100% and 100% | 021 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 (96.7%), control mutants 100% | 021 |
+| Static IR drop | 3% per rail | pass, 1.12% on the worse rail | 021 |
+| CI time (`.ci/run`, clean checkout) | under 20 minutes | 18.6 minutes at d1bb180, beside a route at 14 threads | 021 record |
 
 The one surviving mutant (`rtl/mdu_load_queue.sv:163`, the `take1` select)
 changes no output of the block, by the argument in row R23 of the design
@@ -68,20 +74,28 @@ bad-input runs, the constraints of both modes, synthesis, floorplan, power
 grid, scan, placement with a buffer at every port, the leaf-driver clock
 tree with its branch balance and sink-slew sweep (specification, section
 6.4), routing, the ECO stage in rounds, GDS, the hand-off views, and every
-sign-off check but setup slack. Clock-pin slew and slew, open after run
-018, passed at run 019's sign-off (48.0 ps at TT; no pin over 320 ps). Open,
-each in `signoff/pending` with its figure and cause:
+sign-off check (SIGNOFF PASS, run 021 at commit 0f7e504). Setup at SS
+closed after these attempts: the leaf-driver clock tree
+with useful skew (runs 012 to 014, -15.3 ps), ECO sizing after routing (run
+016, -24.0 ps after its route), hold mending by path at global route (run
+017, -25.4 ps), the branch balance with a second setup repair at global
+route (run 018, -5.1 ps), the guarded ECO stage (run 019's routed database,
+-17.5 to -5.25 ps on sign-off-like STA), and the ECO stage in rounds (run
+021: -4.0 ps at sign-off after round 1, +7.6 ps after round 2).
 
-- setup at SS. Attempts so far: the leaf-driver clock tree with useful skew
-  (runs 012 to 014, -15.3 ps), ECO sizing after routing (run 016, -24.0 ps
-  after its route), hold mending by path at global route (run 017, -25.4
-  ps), the branch balance with the forwarding registers clocked late and a
-  second setup repair at global route (run 018, -5.1 ps), the guarded ECO
-  stage (run 019's routed database, -17.5 to -5.25 ps on sign-off-like STA),
-  and the ECO stage in rounds (run 021, -4.0 ps at sign-off after its first
-  round; the release run was still going when this was written);
+Open or unmet:
+
 - the load queue's position, in the middle band rather than against the
-  south edge (runs 005 and 018).
+  south edge, on the pending list of the project's floorplan check (runs
+  005 and 018; run 021 reads its registers at 0.38, 0.48 of the core);
+- the `clk` skew over the balanced sinks at SS, 53.4 ps after finish
+  against the specification's aim of 50 ps (section 6.4), from 44.5 ps at
+  global route; routing the clock is not in the balance's view. It is not
+  a sign-off limit, and it is not on the pending list;
+- a `make signoff` of the signed-off commit from an empty build folder: run
+  021 built d1bb180 from empty, and 0f7e504 changes only the pending list
+  and the records;
+- the release bars (`signoff run --release`) were not run.
 
 The ECO stage (`make eco`) is the default of `make finish`, `make signoff`
 and `make views` (`ECO=1`). It extracts the routed database in an OpenROAD
@@ -96,7 +110,9 @@ can come back slower. A round is scored by the worst of setup at SS and hold
 at FF and SS on its own extraction; the rounds end at zero, at a round that
 does not better the best, or after the fifth, and the best database, the
 routed one included, is kept (`build/mdu/reports/eco_rounds.txt`). The SLVT
-report runs after it.
+report runs after it. In run 021 each round took about an hour, most of it
+the detailed route, whose first pass works over the whole die even for a
+few hundred changed nets.
 
 The project's own checks stand in where the command measures nothing: the
 floorplan and scan check (`make check-floorplan`), the scan shift simulation
@@ -120,16 +136,17 @@ SIGNOFF OPEN, with 26 checks passed and setup slack open. The release is
 not signed off, and `signoff run --release` was not run, since the pending
 list is not empty.
 
-## Run 018
+## Run 021
 
-Run 018 built commit 36999f9 the same way, from a clean checkout with an
-empty `build/`, in 1 h 52 min without the ECO stage
-(`RELEASE_STAGES` of `scripts/release_run.sh`), and its record is
-`runs/018-clock-balance.rst`. Its sign-off at 36999f9 read SIGNOFF FAIL on
-clocks and electrical, with slack open; commit 3930d10 added the two new
-misses to the pending list, and the same routed database read SIGNOFF
-OPEN there, with 24 checks passed and slack, clocks and electrical open. It
-is not a release.
+Run 021 built commit d1bb180 from a clean checkout with an empty `build/`
+by `scripts/release_run.sh`, every stage included, in 6 h 31 min on 8
+threads (14 for detailed routing and the ECO stage), with CI runs sharing
+the cores during placement and the clock tree stage; its record is
+`runs/021-eco-rounds.rst`. Its sign-off at d1bb180 read SIGNOFF FAIL on the
+pending row for setup slack alone, under which nothing failed; at commit
+0f7e504, without that row, the same database read SIGNOFF PASS. Runs 018
+and 019 are recorded in `runs/018-clock-balance.rst` and
+`runs/019-eco-parasitics.rst`.
 
 ## RTL freeze
 
