@@ -173,8 +173,15 @@ with the floorplan check (no item failed, the load queue's position open
 on its pending row), the scan shift simulation (7,708 flops in 8 chains),
 the reset X-check and the SLVT report after synthesis, the clock tree,
 routing, the ECO stage and finish (0 each) passing. ``runs/signoff.csv``
-is that run's record. A ``make signoff`` of 0f7e504 from an empty build
-folder was not run.
+is that run's record. Commit aa2b4ed, which adds this record and that
+``runs/signoff.csv``, then ran ``make signoff`` in the same checkout and
+build folder, again rebuilding nothing::
+
+    SIGNOFF PASS mdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+with the record group comparing the figures to ``runs/signoff.csv`` and
+the project's own checks passing as before. A ``make signoff`` of either
+commit from an empty build folder was not run.
 
 =================================== ==============================
 Sign-off figure (0f7e504)           Value

@@ -21,8 +21,10 @@ slack, under which nothing failed any more. Commit 0f7e504 removed that row
 and changes no input of the flow; `make signoff` of 0f7e504 on a copy of
 run 021's build folder, where make rebuilt nothing, read SIGNOFF PASS with
 the scan shift simulation, the reset X-check, the floorplan check and the
-SLVT reports passing. A `make signoff` of 0f7e504 from an empty build
-folder has not been run. The load queue's position stays on the pending
+SLVT reports passing. Commit aa2b4ed, which adds run 021's records and
+its `runs/signoff.csv`, read SIGNOFF PASS the same way, with 28 groups
+passed, the record group's comparison among them. A `make signoff` of
+either commit from an empty build folder has not been run. The load queue's position stays on the pending
 list of the project's floorplan check. Release 1.0 (run 017, tag `v1.0`)
 remains the last tagged release; `signoff run --release` was not run.
 
