@@ -15,54 +15,52 @@ freeze. Its functions, ports and cycle behaviour are given in the Norite-MDU
 interface specification, and its floorplan, clocking and power plan in the
 Norite-MDU block specification.
 
-The measured figures below come from run 017, the release run, which built
-the design from a clean checkout into an empty build folder. The few that
-are compared with run 014 name it. Like run 014, run 017 drives every
-``clk`` sink from one leaf driver below a balanced trunk and puts a buffer at
-every signal port. Hold buffers are now mended path by path, on the pin
-nearest the endpoint that has setup slack to spare, and the port captures
-get a branch buffer at global route as well as in the clock tree stage. The
-final database and the views come from the routed database, finished without
-the ECO stage, which ran for its record only (section 11). For the SoC, run
-017 moves the mean clock insertion delay by less than 1 ps (section 7) and
-changes the timing models (section 10). The pins, the supply pins, the
-keep-out and the LEF abstract's obstructions are the same as in run 014.
-Figures that rest on the typical-only SRAM timing view or on the macro power
-assumptions are marked as estimates.
+The measured figures below come from run 021, which built commit d1bb180
+from a clean checkout into an empty build folder, with every stage of the
+flow, the ECO stage's two rounds among them. Its database signs off with
+SIGNOFF PASS at commits 0f7e504 and aa2b4ed, which change only the pending
+list and the records, and the hand-off views below are those of that
+database. A figure that is compared with run 017, release 1.0, names it.
+Like run 017, run 021 drives every ``clk`` sink from one leaf driver below
+a balanced trunk and puts a buffer at every signal port. Against run 017
+it balances the leaf drivers' branches, clocks the forwarding result
+registers late as well (section 7), and repairs setup after routing in the
+ECO stage. The pins, the supply pins, the keep-out and the LEF abstract are
+the same as in run 017. Figures that rest on the typical-only SRAM timing
+view or on the macro power assumptions are marked as estimates.
 
-Sign-off of run 017 reads OPEN on setup slack, so the block is not signed off
-and every view below carries that miss. Hold and slew, which were open in run
-014, now pass. Every other group that applies passes as well, among them
-clocks, port buffers, DRC, LVS, IR drop, power, equivalence and gate
-simulation. The first sign-off of run 017 printed FAIL only because the
-pending list of the built commit still held an electrical row under which
-nothing failed. A second sign-off of the same design, with that row removed,
-reads OPEN. The checks that were open in either run are compared below.
+Sign-off of run 021 passes every group that applies, among them slack,
+clocks, electrical, port buffers, DRC, LVS, IR drop, power, equivalence and
+gate simulation. The run's own sign-off, at d1bb180, printed FAIL only
+because that commit's pending list still held a row for setup slack under
+which nothing failed; 0f7e504 removed the row. The checks that were open in
+release 1.0 are compared below.
 
 ============ ============== ============================== ================================
-Group        Check          Run 017                        Run 014
+Group        Check          Run 021                        Run 017
 ============ ============== ============================== ================================
-slack        setup, SS      -25.4 ps on 23 of 16,588       -15.3 ps on 15 endpoints (TNS
-                            endpoints (TNS -0.18 ns)       -0.11 ns)
-slack        hold, FF and   passes, +6.2 ps at FF and      -7.4 ps and -1.4 ps on one
-             TT             +14.1 ps at TT                 endpoint, the port capture
-                                                           ``ld0_addr[10]`` to
-                                                           ``u_load_queue.entry_addr[118]``
-electrical   slew, SS       passes, no pin over 320 ps,    828 pins over 320 ps, all on
-                            worst 302 ps                   scan-enable nets, worst 847 ps
-                                                           at a clock gate's ``SE`` pin
+slack        setup, SS      +7.6 ps, TNS 0                 -25.4 ps on 23 of 16,588
+                                                           endpoints (TNS -0.18 ns)
+slack        hold, FF, TT   +5.6 ps at FF, +8.4 ps at TT,  +6.2 ps at FF, +14.1 ps at TT
+             and SS         +6.4 ps at SS
+electrical   slew, SS       no pin over 320 ps, worst      no pin over 320 ps, worst
+                            289 ps                         302 ps
+clocks       clock-pin      45.6 ps at TT (limit 60)       passes
+             slew
+clocks       port-register  53.0 ps at SS (limit 62.5),    51.1 ps at SS, ``commit_age[3]``
+             skew           ``commit_age[2]``
 ============ ============== ============================== ================================
 
-The worst setup path of run 017 runs from ``u_load_queue.store_match[22]`` to
-``u_load_queue.oldest_entry[12]``. That of run 014 ran from
-``u_load_check1.search_match[25]`` to ``fwd1_hit``.
+The worst setup path of run 021 runs from ``ld1_addr[38]`` to
+``u_load_check1.search_match[13]``. That of run 017 ran from
+``u_load_queue.store_match[22]`` to ``u_load_queue.oldest_entry[12]``.
 
 2 Hand-off views
 ================
 
 The views were built in the views step of ``make signoff`` from the final
-database of run 017, which is its routed database finished without the ECO
-stage. They are listed below with their sizes in run 017.
+database of run 021, which is its routed database after the ECO stage's
+second round, finished. They are listed below with their sizes in run 021.
 
 =============== ============================ ============= ====================================
 View            File                         Size (bytes)  Contents
@@ -72,22 +70,23 @@ LEF abstract    ``mdu.lef``                  112,583       outline, signal pins 
                                                            obstruction of M5 to M9 over the
                                                            whole outline and of M1 to M4
                                                            outside the keep-out (section 6)
-netlist         ``mdu.v``                    6,363,025     final Verilog netlist, chains
+netlist         ``mdu.v``                    6,394,984     final Verilog netlist, chains
                                                            stitched
-timing models   ``mdu_SS.lib``,              595,129       one corner per process, functional
-                ``mdu_FF.lib``               593,238       mode, from the undriven clock ports
-parasitics      ``mdu_SS.spef``,             106,855,639   extracted from the routed block
-                ``mdu_FF.spef``              106,855,639
+timing models   ``mdu_SS.lib``,              595,228       one corner per process, each in a
+                ``mdu_FF.lib``               593,463       session of its own, functional
+                                                           mode, from the undriven clock ports
+parasitics      ``mdu_SS.spef``,             107,415,350   extracted from the routed block
+                ``mdu_FF.spef``              107,415,350
 constraints     ``mdu_func.sdc``,            6,055         the block's SDC of each mode, copied
                 ``mdu_shift.sdc``            4,655         from the repository
 pin order file  ``mdu.pins``                 1,380         every pin group by edge, in order
-layout          ``build/mdu/6_final.gds``    86,385,410    routed GDS, the SRAM cells left empty
+layout          ``build/mdu/6_final.gds``    86,989,286    routed GDS, the SRAM cells left empty
                                                            because the kit has no SRAM layout
 =============== ============================ ============= ====================================
 
 The SRAM macros have only a typical timing view, so every arc of the SS and
 FF models through a macro is an estimate. Sections 10 and 11 list what the
-views of run 017 lack.
+views of run 021 lack.
 
 3 Placement
 ===========
@@ -126,7 +125,7 @@ instances carries the routes of both facing edges.
 ======
 
 Signal pins sit on the outline and are 0.2 um deep. Their layers and counts in
-run 017, unchanged from run 014, are listed below. A pin in front of a macro
+run 021, unchanged since run 014, are listed below. A pin in front of a macro
 that lies against the edge takes the edge's second layer.
 
 ====== ===== ================ ============================================
@@ -147,7 +146,7 @@ south to north on the east and west edges, and the bits of a bus run from bit
 0 upwards. The clock pins are ``clk`` at y = 22.672 um and ``hclk`` at y =
 24.720 um on the west edge (R0).
 
-In run 017 every signal port, outputs included, meets a single buffer at its
+In run 021 every signal port, outputs included, meets a single buffer at its
 pin, so each pin shows the SoC one buffer's input or output. The exceptions
 are the 20 inputs that the logic does not read (``haddr[1:0]``,
 ``htrans[0]``, ``hwdata[31:24]``, ``ld0_addr[2:0]``, ``ld1_addr[2:0]``,
@@ -161,7 +160,7 @@ low.
 ---------------
 
 The supply pins are vertical M9 stripes, 1.6 um wide, from y = 2.151 to
-116.379 um. Their positions in run 017, unchanged from run 014, are listed
+116.379 um. Their positions in run 021, unchanged since run 014, are listed
 below, as the x of each stripe's centre from the instance's west edge.
 
 ======= ===== ================================ ================================
@@ -181,7 +180,8 @@ outline, so no other SoC wire crosses the block on M9.
 The static drop is limited to 3% of the supply on each rail, from the SoC's
 bumps to every cell. The block's share is 1.5%, measured from its M9 pins, and
 the SoC keeps its own drop from the bumps to those pins within the other
-1.5%. The block's drop at sign-off of run 017, the same as in run 014, is
+1.5%. The block's drop at sign-off of run 021, the same as in runs 014 and
+017, is
 listed below (TT, 0.7 V, sustained workload, the supplies held ideal at the
 M9 pins).
 
@@ -200,29 +200,37 @@ Both figures rest on the macro power assumptions and are estimates.
 
 The macro power assumes 2.5 mW for each 256x32 SRAM and 3 mW for each 128x64
 SRAM at full load, and the SRAM clocks run freely, so the eight macros draw
-about 22 mW in every instance. The sign-off power of run 017 is listed below
+about 22 mW in every instance. The sign-off power of run 021 is listed below
 (TT, activity of the sustained workload over 3,000 ns, no glitch power).
 
 ======================== ==================== ====================
-Figure                   Run 017              Run 014
+Figure                   Run 021              Run 017
 ======================== ==================== ====================
-total                    38.71 mW (estimate)  38.68 mW (estimate)
+total                    39.13 mW (estimate)  38.71 mW (estimate)
 macros                   22.01 mW (estimate)  22.01 mW (estimate)
-clock network            4.06 mW              4.06 mW
+clock network            4.49 mW              4.06 mW
+registers                4.19 mW              --
+combinational logic      8.44 mW              --
 leakage                  1.10 mW              1.10 mW
 ======================== ==================== ====================
 
-The clock network of run 017 draws the same power as that of run 014. The
-4,038 hold and branch buffers of run 017 draw 0.43 mW in the flow's power
-split, at the same corner and activity. Eight instances draw about 310 mW
-(estimate).
+The clock network of run 021 draws 0.43 mW more than that of run 017. Its
+clock cells were sized up to hold the clock-pin slew, and the late
+forwarding registers have leaf buffers of their own (section 7); how the
+0.43 mW divides between the two was not measured.
+The 4,239 hold, port and scan buffers of run 021
+draw 0.39 mW in the flow's power split, at the same corner and activity.
+That split reads the SRAMs' power from the kit's Liberty views of them and
+puts the macros at 18.25 mW; sign-off's 22.01 mW comes from its own macro
+models, which follow the assumption above. Eight instances draw about
+313 mW (estimate).
 
 6 Keep-out
 ==========
 
 A rectangle at the north-east corner is reserved for the core's process
-monitor and thermal sensor. Its figures in run 017 (R0, from the block's
-origin), unchanged from run 014, are listed below.
+monitor and thermal sensor. Its figures in run 021 (R0, from the block's
+origin), unchanged since run 014, are listed below.
 
 ==================== ================================= ================
 Blockage             Corners (um)                      Size (um)
@@ -243,7 +251,7 @@ on M5 and above, and its M9 pins cross it (the ``VDD`` stripe at x = 169.56 um
 and the ``VSS`` stripe at x = 180.36 um). The north pins stop 1 um west of
 the rectangle and the east pins 1 um south of it.
 
-The LEF abstract of run 017 matches this. On M1 to M4 it obstructs the
+The LEF abstract of run 021 matches this. On M1 to M4 it obstructs the
 outline with two rectangles, (0, 0) to (189.648, 101.250) and (0, 101.250) to
 (167.454, 118.530), which leave the routing blockage open, so the SoC's
 router may wire the sensor there. On M5 to M9 and on the threshold-voltage
@@ -266,49 +274,56 @@ because the port budgets count from that mean.
 
 Inside the block, every ``clk`` sink hangs on one leaf driver below a
 balanced trunk, as the block specification describes (section 6.4). The leaf
-drivers are 860 clock gates (``ICGx4_ASAP7_75t_L``), which are the entries'
-gates and their clones by location, ``BUFx4_ASAP7_75t_L`` leaves for the
-ungated registers and a ``BUFx8_ASAP7_75t_L`` for each SRAM. ``hclk``
-reaches its 164 registers through a tree of 17 buffers. The ``clk`` pin loads
-the SoC's tree with 18.3 fF at SS and 18.8 fF at FF, and the ``hclk`` pin with
-9.6 fF and 10.0 fF (run 017 models).
+drivers are 860 clock gates (``ICGx1_ASAP7_75t_L`` to
+``ICGx8DC_ASAP7_75t_L``, sized by the clock tree stage), which are the
+entries' gates and their clones by location, 138 buffers (``BUFx2`` to
+``BUFx24``, LVT) for the ungated registers and one buffer of ``BUFx8`` to
+``BUFx24`` for each SRAM. ``hclk`` reaches its 164 registers through a tree
+of 17 buffers. The ``clk`` pin loads the SoC's tree with 18.0 fF at SS and
+18.4 fF at FF, and the ``hclk`` pin with 9.9 fF and 10.4 fF (run 021
+models).
 
-The insertion delay of run 017 is listed below, from the project's clock
+The insertion delay of run 021 is listed below, from the project's clock
 report on the final database and its parasitics. Each sink's figure is the
 midpoint of its early and late arrival, both with the SDC's 5% derate. Min,
 mean and max are taken over the registers of the clock, and the mean equals
 the mean register arrival of sign-off, from which the port budgets count.
 The figures count the ``BUFx4_ASAP7_75t_R`` that the SDC sets on every
-input, clock ports included. That cell takes 44 to 51 ps of ``clk``'s
-insertion and 22 to 26 ps of ``hclk``'s at SS, and 29 to 34 ps and 13 to
-15 ps at FF (finish stage path reports of run 017, early to late).
+input, clock ports included. That cell takes 44 to 50 ps of ``clk``'s
+insertion and 23 to 27 ps of ``hclk``'s at SS, and 29 to 34 ps and 13 to
+16 ps at FF (finish stage path reports of run 021, early to late).
 
 ======== ====== ========= ========= ========= =========== ================
 Clock    Corner Min (ps)  Mean (ps) Max (ps)  Balanced    Model tree (ps)
                                               skew (ps)
 ======== ====== ========= ========= ========= =========== ================
-``clk``  SS     215.5     266.6     309.7     55.3        178.5 to 281.7
-``clk``  FF     132.1     162.2     186.8     36.2        118.2 to 178.1
-``hclk`` SS     93.3      97.2      100.7     7.4         66.9 to 79.9
-``hclk`` FF     54.8      58.5      61.3      6.5         45.3 to 55.0
+``clk``  SS     215.2     268.2     310.9     53.4        179.3 to 284.8
+``clk``  FF     134.1     163.2     187.7     34.4        120.5 to 180.3
+``hclk`` SS     93.5      98.3      102.7     9.2         66.4 to 81.1
+``hclk`` FF     54.5      59.1      62.8      8.4         44.6 to 56.3
 ======== ====== ========= ========= ========= =========== ================
 
-In run 014 the ``clk`` means were 267.2 ps at SS and 162.8 ps at FF, and the
-``hclk`` means 97.2 ps and 58.4 ps.
+In run 017 the ``clk`` means were 266.6 ps at SS and 162.2 ps at FF, and the
+``hclk`` means 97.2 ps and 58.5 ps, so the SoC's tree sees the ``clk``
+mean move by 1.6 ps at SS and 1.0 ps at FF.
 
 The balanced skew is taken over every sink but the useful-skew registers,
-7,506 of the 7,552 ``clk`` sinks (registers and SRAMs) and all 164 ``hclk``
-registers. On ``clk`` it exceeds the targets of the block specification
-(section 6.4), 50 ps at SS and 35 ps at FF, by 5.3 ps and 1.2 ps.
+7,358 of the 7,552 ``clk`` sinks (registers and SRAMs) and all 164 ``hclk``
+registers. On ``clk`` it exceeds the block specification's aim (section
+6.4) of 50 ps at SS by 3.4 ps and meets that of 35 ps at FF. It was 42.6
+ps at SS after the clock tree stage and 44.5 ps at global route, and grew
+on the extracted wires.
 
-The 46 useful-skew registers set ``clk``'s min and max. ``commit_age[7:0]``
-are clocked two buffer levels early and ``squash_age[7:0]`` one level early,
-and the load queue's 30 ``oldest_entry`` registers one buffer late. They span
-215.5 to 309.7 ps at SS and 132.1 to 186.8 ps at FF. Sign-off bounds each
-port register's offset from the mean at 62.5 ps, and run 017 keeps within it
-(51.1 ps at SS, at ``commit_age[3]``).
+The 194 useful-skew registers set ``clk``'s min and max. ``commit_age[7:0]``
+are clocked two buffer levels early and ``squash_age[7:0]`` one level early;
+the load queue's 30 ``oldest_entry`` registers and the forwarding result
+registers ``fwd0_*`` and ``fwd1_*`` are clocked one buffer late, each for
+the reason that the block specification gives (section 6.4). They span
+215.2 to 310.9 ps at SS and 134.1 to 187.7 ps at FF. Sign-off bounds each
+port register's offset from the mean at 62.5 ps, and run 021 keeps within it
+(53.0 ps at SS, at ``commit_age[2]``).
 
-The model tree column is the min and max clock tree path of the run 017
+The model tree column is the min and max clock tree path of the run 021
 timing models, from an undriven clock port and without derate.
 
 8 Port budgets
@@ -347,13 +362,13 @@ setup and 8 ps of hold uncertainty, and every port has a budget of 4,000 ps
 (minimum 0) against the clock of its own ports: ``hclk`` for the AHB-Lite
 ports, ``scan_in[7]`` and ``scan_out[7]``, and ``clk`` for every other port.
 
-In run 017 the block meets the hold side of every port budget at sign-off,
-with 6.2 ps to spare at FF on the closest (``sd_data[30]``), so no input needs
-a hold margin beyond its budget. Run 014 missed that of ``ld0_addr[10]`` by
-7.4 ps. At SS the block misses the setup side of two input budgets, within
-the setup miss of section 1, by 7.2 ps at ``st_addr[35]`` and 5.6 ps at
-``sd_age[0]``. An SoC that places this release must deliver these two
-inputs 7.2 ps ahead of their budgets, or carry the miss.
+In run 021 the block meets both sides of every port budget at sign-off. On
+the hold side the closest input is ``scan_in[3]``, with 5.6 ps to spare at
+FF (``sd_data[18]`` keeps 8.4 ps at TT), so no input needs a hold margin
+beyond its budget. On the setup side the closest is ``ld1_addr[38]``, with
+7.6 ps to spare at SS, and the closest output ``fwd1_valid``, with 21.9 ps.
+Release 1.0 (run 017) missed the setup side of ``st_addr[35]`` by 7.2 ps and
+of ``sd_age[0]`` by 5.6 ps; run 021 meets both.
 
 9 Resets and scan
 =================
@@ -366,7 +381,7 @@ reset reads high, as the interface specification states (section 10.2).
 
 The block has eight scan chains, stitched after placement. Every scan
 flip-flop has only an inverting output, so a chain inverts its scan data once
-per flip-flop. The chains of run 017, unchanged from run 014, are listed
+per flip-flop. The chains of run 021, unchanged since run 014, are listed
 below.
 
 ===== =============== ================ ======== =========== ================
@@ -385,51 +400,52 @@ Chain Input           Output           Clock    Flip-flops  Output is input
 The chains hold all 7,708 flip-flops, and none mixes the two clocks. While
 ``scan_en`` is 1, every flip-flop takes its scan input and every clock gate is
 open, so the resets need no value during shift. The scan-enable nets of run
-017 meet the slew limit (section 1), and shift mode at SS keeps 1,029 ps of
-setup slack at sign-off of run 017.
+021 meet the slew limit (section 1), and shift mode at SS keeps 1,032 ps of
+setup slack at sign-off of run 021.
 
 10 Timing models
 ================
 
-The run 017 models were compared with the port budgets and with sign-off of
-run 017 by ``scripts/compare_views.py``. By their own figures no port exceeds
-its budget, but they give the block more slack than sign-off does. The worst
-port of each check, in the models and at sign-off, is listed below.
+The run 021 models were compared with the port budgets and with sign-off of
+run 021 by ``scripts/compare_views.py`` (``make views-compare``). By their
+own figures no port exceeds its budget, but they give the block more slack
+than sign-off does. The worst port of each check, in the models and at
+sign-off, is listed below.
 
 ============== ====================================== ==============================
 Check          Model                                  Sign-off
 ============== ====================================== ==============================
-input setup    +19.9 ps at ``sd_age[0]`` (SS)         -7.2 ps at ``st_addr[35]``
-input hold     +35.1 ps at ``hwdata[11]`` (FF)        +6.2 ps at ``sd_data[30]``
-output setup   +79.3 ps at ``flush_age[2]`` (SS)      +32.6 ps at ``flush_age[2]``
-output hold    +38.7 ps at ``drn_data[30]`` (FF)      +39.0 ps at ``drn_data[30]``
+input setup    +39.2 ps at ``sd_age[1]`` (SS)         +7.6 ps at ``ld1_addr[38]``
+input hold     +34.9 ps at ``hwdata[11]`` (FF)        +5.6 ps at ``scan_in[3]``
+output setup   +69.0 ps at ``fwd1_valid`` (SS)        +21.9 ps at ``fwd1_valid``
+output hold    +39.9 ps at ``drn_data[7]`` (FF)       +37.6 ps at ``drn_data[7]``
 ============== ====================================== ==============================
 
-Where the worst ports differ, sign-off gives -5.6 ps at ``sd_age[0]`` and the
-models +24.4 ps at ``st_addr[35]`` and +41.5 ps at ``sd_data[30]``. Of the
-719 ports with arcs, 675 differ from sign-off by more than 5 ps. In the
-median the models' slack exceeds sign-off's by 35.1 ps at input hold and by
-26.6 ps at output setup on ``clk``. For 274 input checks sign-off gives no
-figure, or only a bound, so they are not compared.
+Of the 719 ports with arcs, 676 differ from sign-off by more than 5 ps. In
+the median the models' slack exceeds sign-off's by 34.4 ps at input hold
+and by 25.1 ps at output setup on ``clk``. For 269 input checks on 233
+ports sign-off gives no figure, or only a bound, so they are not compared.
 
-The models carry no on-chip-variation derate. The flow reads the block's SDC
+Each model was written in an OpenROAD session of its own, with only its
+corner's Liberty loaded, so the FF model does not take the SS delays. The
+models carry no on-chip-variation derate. The flow reads the block's SDC
 with its 5% derate before writing them, but the arcs come out nominal. The
-setup arc of ``haddr[6]`` at SS, for one, was 615.1 ps in the run 014 model,
-where the finish stage's path of run 014 gave 615 ps without derate and 651 ps
-with it. The same arc is 616.2 ps in the run 017 model. An SoC derate set by
-``set_timing_derate -cell_delay`` reaches the models' clock-to-output arcs, as
-it reaches the delay arcs of any cell. The input setup and hold arcs are
-timing checks, which only ``-cell_check`` scales, so the block's input paths
-stay without derate in the SoC. Sign-off's mean clock arrival also counts the
-driving cell of the clock port, which the models leave out. At input hold this
-cell (29 to 34 ps at FF) makes up most of the gap.
+setup arc of ``haddr[6]`` at SS, for one, is 610.7 ps in the run 021 model
+(616.2 ps in run 017's). An SoC derate set by ``set_timing_derate
+-cell_delay`` reaches the models' clock-to-output arcs, as it reaches the
+delay arcs of any cell. The input setup and hold arcs are timing checks,
+which only ``-cell_check`` scales, so the block's input paths stay without
+derate in the SoC. Sign-off's mean clock arrival also counts the driving
+cell of the clock port, which the models leave out, since a model written
+with it counts that cell into every arc. At input hold this cell (29 to 34
+ps at FF) makes up most of the gap.
 
 The FF model's clock-to-output arcs hold the longest path of each output
 rather than the shortest. Most outputs leave a register through their port
-buffer, and for them model and sign-off agree within 8 ps. For
-``flush_valid``, ``flush_age[7:0]``, ``fwd0_valid`` and ``fwd1_valid`` the
-model's hold slack exceeds sign-off's by 144 to 177 ps in run 017
-(``flush_age[6]``). The SoC therefore meets the hold budgets of section 8 at
+buffer, and for them model and sign-off agree within 8 ps at output hold.
+For ``flush_valid``, ``flush_age[7:0]``, ``fwd0_valid`` and ``fwd1_valid``
+the model's hold slack exceeds sign-off's by 146 to 176 ps in run 021
+(``fwd0_valid``). The SoC therefore meets the hold budgets of section 8 at
 its inputs rather than rely on the FF model for hold. Until the models carry
 the derate and the shortest paths, the SoC does not sign off its side of any
 port against them.
@@ -439,13 +455,13 @@ port against them.
 
 The following are open for the hand-off:
 
-- Sign-off of the block, which reads OPEN on setup slack in run 017
-  (section 1). The ECO stage of run 017 ran for its record only. It routed
-  every signal net again and took setup at SS from -25.4 to -40.9 ps on its
-  own extraction, so run 017 hands over the routed database. The cause of
-  the DRC failure of run 014's ECO GDS has been found. The stage extracted
-  parasitics before it wrote its database, and the extraction dropped the
-  router's patch shapes.
+- The block specification's aim for ``clk`` balanced skew at SS, 50 ps, is
+  missed by 3.4 ps (section 7). It is not a sign-off limit, and the port
+  budgets and the port-register skew limit hold.
+- The load queue's registers are centred at 0.48 of the core height, where
+  the block specification's floorplan places them in the south band; the
+  project's floorplan check lists this as its one open item. It costs the
+  block no sign-off limit in run 021.
 - The abstract opens the keep-out on M1 to M4 only (section 6). Whether the
   SoC's placer and DRC accept the sensor over the block's outline and over the
   threshold-voltage obstruction has not been tried.
