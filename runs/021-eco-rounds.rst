@@ -183,6 +183,19 @@ with the record group comparing the figures to ``runs/signoff.csv`` and
 the project's own checks passing as before. A ``make signoff`` of either
 commit from an empty build folder was not run.
 
+The release bars
+----------------
+
+``signoff run signoff/mdu.toml --release -j 6``, with its own ``--out``
+folder, was run later in the same checkout of aa2b4ed and on the same
+build folder, while run 022 built its clock tree beside it. It took 30
+minutes::
+
+    SIGNOFF PASS mdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+and its report marks the run as a release run with no check left unrun.
+The figures are those of the table below.
+
 =================================== ==============================
 Sign-off figure (0f7e504)           Value
 =================================== ==============================

@@ -26,7 +26,10 @@ its `runs/signoff.csv`, read SIGNOFF PASS the same way, with 28 groups
 passed, the record group's comparison among them. A `make signoff` of
 either commit from an empty build folder has not been run. The load queue's position stays on the pending
 list of the project's floorplan check. Release 1.0 (run 017, tag `v1.0`)
-remains the last tagged release; `signoff run --release` was not run.
+remains the last tagged release. `signoff run --release` of aa2b4ed on
+run 021's database read SIGNOFF PASS as well (`runs/021-eco-rounds.rst`,
+section 3). Run 022, a clean build of e4e693d from an empty build folder,
+is recorded in `runs/022-release-from-empty.rst` as far as it has gone.
 
 ## Targets and results
 
@@ -97,7 +100,9 @@ Open or unmet:
 - a `make signoff` of the signed-off commit from an empty build folder: run
   021 built d1bb180 from empty, and 0f7e504 changes only the pending list
   and the records;
-- the release bars (`signoff run --release`) were not run.
+- a run of the flow repeats exactly only up to the clock tree stage's
+  hold guard, which orders its nets by the timer's object handles (run
+  022's record, section 1).
 
 The ECO stage (`make eco`) is the default of `make finish`, `make signoff`
 and `make views` (`ECO=1`). It extracts the routed database in an OpenROAD
