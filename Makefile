@@ -169,12 +169,13 @@ $(REPORTS)/route_slvt.txt: $(BUILD_DIR)/5_route.odb scripts/slvt_report.tcl
 
 eco: $(REPORTS)/eco_slvt.txt
 
-# Rounds of the ECO stage at most, each on the last one's routed database
+# Rounds of the ECO stage at most, each on the best routed database so far
 # (scripts/eco_rounds.sh keeps the best). On run 019's routed database one
 # round took setup from -17.5 to -5.25 ps; the paths left ran through cells
 # that the first round's size guard held. The rounds end at the first one
-# that does not better the last, so the bound only caps the stage's time
-# when each round gains a little and none reaches zero.
+# after round 1 that does not better the best (round 2's wider guard runs
+# even when round 1 gains nothing, as in run 022), so the bound only caps
+# the stage's time when each round gains a little and none reaches zero.
 ECO_ROUNDS := 5
 
 $(STAMPS)/eco.inputs.sha: $(REPORTS)/route_slvt.txt FORCE

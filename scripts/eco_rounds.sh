@@ -8,11 +8,15 @@
 # Runs flow/eco.tcl once a round, each in a process of its own (a detailed
 # route after an extraction in the same process diverged in run 013), the
 # first on the routed database 5_route and its parasitics 5_route.spef,
-# each later one on the last round's database and parasitics. A round is
-# scored by the worst of its setup slack at SS and its hold slack at FF and
-# SS, on its own extraction, and must end with no router violation. The
-# rounds stop when the score reaches zero, when a round does not better
-# the best score so far, or after ROUNDS. The best database, the routed one
+# each later one on the best database so far and its parasitics. A round
+# is scored by the worst of its setup slack at SS and its hold slack at FF
+# and SS, on its own extraction, and must end with no router violation.
+# The rounds stop when the score reaches zero, after ROUNDS, or when a
+# round does not better the best score so far; round 1 is the exception,
+# since its size guard (40 um) holds cells that round 2's (80 um) may size:
+# in run 022 round 1 could not touch the worst path and read -3.4 ps
+# against the routed database's -3.1 ps, and the rounds ended there, where
+# round 2 of run 021 had gained 13.5 ps with the wider guard. The best database, the routed one
 # (round 0) included, becomes 5_3_eco.odb with its parasitics, and its
 # reports are copied to their names without the round's tag. The rounds
 # and the choice go to reports/eco_rounds.txt.
@@ -97,6 +101,12 @@ while [ "$round" -le "$rounds" ]; do
         "$(field "$after" wns_hold_ss_ps)" "$this_score" "$violations" >> "$table"
 
     if [ "$violations" -ne 0 ] || ! better "$this_score" "$best_score"; then
+        if [ "$round" -eq 1 ] && [ "$round" -lt "$rounds" ]; then
+            echo "round 1 does not better round $best_round ($this_score against $best_score ps, $violations router violations): round 2 starts from $best_db with the wider guard" >> "$table"
+            from=$best_db
+            round=$((round + 1))
+            continue
+        fi
         echo "round $round does not better round $best_round ($this_score against $best_score ps, $violations router violations): rounds end" >> "$table"
         break
     fi
@@ -107,7 +117,7 @@ while [ "$round" -le "$rounds" ]; do
         echo "round $round meets setup and hold: rounds end" >> "$table"
         break
     fi
-    from=$to
+    from=$best_db
     round=$((round + 1))
 done
 if [ "$round" -gt "$rounds" ]; then

@@ -107,16 +107,16 @@ Open or unmet:
 The ECO stage (`make eco`) is the default of `make finish`, `make signoff`
 and `make views` (`ECO=1`). It extracts the routed database in an OpenROAD
 process of its own, then runs in rounds (`scripts/eco_rounds.sh`, at most
-5), each in a process of its own on the last round's routed database and
-parasitics: clock-pin slew and scan-enable nets, slew at 5% margins, setup
+5), each in a process of its own on the best routed database so far and
+its parasitics: clock-pin slew and scan-enable nets, slew at 5% margins, setup
 by sizing alone (pin swaps leave the swapped nets without extracted
 parasitics, run 019's record, section 2), hold mending, legalization, and a
 detailed route of the nets that changed. Cells on nets spanning over 40 um
 (80 um after the first round) keep their size, since a long net routed again
 can come back slower. A round is scored by the worst of setup at SS and hold
-at FF and SS on its own extraction; the rounds end at zero, at a round that
-does not better the best, or after the fifth, and the best database, the
-routed one included, is kept (`build/mdu/reports/eco_rounds.txt`). The SLVT
+at FF and SS on its own extraction; the rounds end at zero, at a round
+after the first that does not better the best, or after the fifth, and the
+best database, the routed one included, is kept (`build/mdu/reports/eco_rounds.txt`). The SLVT
 report runs after it. In run 021 each round took about an hour, most of it
 the detailed route, whose first pass works over the whole die even for a
 few hundred changed nets.
