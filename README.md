@@ -28,8 +28,16 @@ either commit from an empty build folder has not been run. The load queue's posi
 list of the project's floorplan check. Release 1.0 (run 017, tag `v1.0`)
 remains the last tagged release. `signoff run --release` of aa2b4ed on
 run 021's database read SIGNOFF PASS as well (`runs/021-eco-rounds.rst`,
-section 3). Run 022, a clean build of e4e693d from an empty build folder,
-is recorded in `runs/022-release-from-empty.rst` as far as it has gone.
+section 3).
+
+**Run 022, a clean build of e4e693d from an empty build folder, read
+SIGNOFF FAIL** (`runs/022-release-from-empty.rst`): setup at SS -7.6 ps on
+6 endpoints and one DRC marker (V1.S.2). The flow repeats run 021 exactly
+only up to the clock tree stage's hold guard, so its route differed, and
+its ECO stage ended after a first round that gained nothing, before the
+wider size guard that closed run 021. Commit 4781a91 lets round 2 run in
+that case; its rebuild of the ECO stage onwards on run 022's routed
+database is recorded in the same file.
 
 ## Targets and results
 
@@ -97,9 +105,10 @@ Open or unmet:
   against the specification's aim of 50 ps (section 6.4), from 44.5 ps at
   global route; routing the clock is not in the balance's view. It is not
   a sign-off limit, and it is not on the pending list;
-- a `make signoff` of the signed-off commit from an empty build folder: run
-  021 built d1bb180 from empty, and 0f7e504 changes only the pending list
-  and the records;
+- a `make signoff` from an empty build folder that ends SIGNOFF PASS: run
+  021 built d1bb180 from empty and passed at 0f7e504, which changes only the
+  pending list and the records; run 022 built e4e693d from empty and
+  failed (setup -7.6 ps, one DRC marker);
 - a run of the flow repeats exactly only up to the clock tree stage's
   hold guard, which orders its nets by the timer's object handles (run
   022's record, section 1).
