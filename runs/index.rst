@@ -43,7 +43,7 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 020   release, stopped          clock tree  -20.9      -0.13      -19.2     --         --     --              --
 021a  ECO round 1, copy          sign-off    -4.0       -0.004     +4.8      0          0      --              --
 021   ECO rounds, sign-off      sign-off    +7.6       0          +5.6      0          0      50,758          7,894
-022   release from empty        sign-off    -7.6       -0.016     +1.1      0          1      50,716          7,888
+022   release from empty        sign-off    -7.6       -0.016     +2.9      0          1      50,716          7,888
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use
