@@ -177,14 +177,18 @@ eco: $(REPORTS)/eco_slvt.txt
 # even when round 1 gains nothing, as in run 022), so the bound only caps
 # the stage's time when each round gains a little and none reaches zero.
 ECO_ROUNDS := 5
+# Score (worst of setup at SS, hold at FF and SS, own extraction) at which
+# the rounds stop: sign-off read up to 4.5 ps below the stage's extraction
+# in run 022 (scripts/eco_rounds.sh)
+ECO_TARGET_PS := 5
 
 $(STAMPS)/eco.inputs.sha: $(REPORTS)/route_slvt.txt FORCE
-	@$(STAMP) $@ -s ROUTE_THREADS=$(ROUTE_THREADS) -s ECO_ROUNDS=$(ECO_ROUNDS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
+	@$(STAMP) $@ -s ROUTE_THREADS=$(ROUTE_THREADS) -s ECO_ROUNDS=$(ECO_ROUNDS) -s ECO_TARGET_PS=$(ECO_TARGET_PS) -s "openroad $(OPENROAD_VERSION)" -c $(CONFIG) ECO \
 	    -t flow/eco.tcl flow/eco_extract.tcl scripts/eco_rounds.sh $(FLOW_SDC) $(STAMPS)/tech.inputs.sha $(BUILD_DIR)/5_route.odb
 
 $(BUILD_DIR)/5_3_eco.odb: $(STAMPS)/eco.inputs.sha
 	$(call run_logged,THREADS=$(ROUTE_THREADS) openroad -exit -no_init -threads $(ROUTE_THREADS) flow/eco_extract.tcl,eco_extract)
-	$(call run_logged,scripts/eco_rounds.sh $(ECO_ROUNDS) $(ROUTE_THREADS),eco)
+	$(call run_logged,scripts/eco_rounds.sh $(ECO_ROUNDS) $(ROUTE_THREADS) $(ECO_TARGET_PS),eco)
 	@scripts/check_stage_log.sh $(LOGS)/eco.log || { rm -f $@; exit 1; }
 	@cat $(REPORTS)/eco.txt
 

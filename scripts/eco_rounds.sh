@@ -3,7 +3,7 @@
 # eco_rounds.sh : rounds of the ECO stage, keeping the best database
 # ============================================================================
 #
-# Usage: scripts/eco_rounds.sh ROUNDS THREADS
+# Usage: scripts/eco_rounds.sh ROUNDS THREADS TARGET_PS
 #
 # Runs flow/eco.tcl once a round, each in a process of its own (a detailed
 # route after an extraction in the same process diverged in run 013), the
@@ -11,15 +11,20 @@
 # each later one on the best database so far and its parasitics. A round
 # is scored by the worst of its setup slack at SS and its hold slack at FF
 # and SS, on its own extraction, and must end with no router violation.
-# The rounds stop when the score reaches zero, after ROUNDS, or when a
+# The rounds stop when the score reaches TARGET_PS, after ROUNDS, or when a
 # round does not better the best score so far; round 1 is the exception,
 # since its size guard (40 um) holds cells that round 2's (80 um) may size:
 # in run 022 round 1 could not touch the worst path and read -3.4 ps
 # against the routed database's -3.1 ps, and the rounds ended there, where
-# round 2 of run 021 had gained 13.5 ps with the wider guard. The best database, the routed one
-# (round 0) included, becomes 5_3_eco.odb with its parasitics, and its
-# reports are copied to their names without the round's tag. The rounds
-# and the choice go to reports/eco_rounds.txt.
+# round 2 of run 021 had gained 13.5 ps with the wider guard. The best
+# database, the routed one (round 0) included, becomes 5_3_eco.odb with its
+# parasitics, and its reports are copied to their names without the
+# round's tag. The rounds and the choice go to reports/eco_rounds.txt.
+#
+# TARGET_PS is the score at which the rounds stop. On run 022's routed
+# database sign-off read setup at SS 4.5 ps and hold at SS 4.4 ps below the
+# stage's own extraction (run 021's last round: setup 1.6 ps below), so a
+# round that just reaches zero can still fail sign-off.
 #
 # BUILD_DIR is the flow's build folder (build/mdu by default), as in the
 # Makefile. Any round that fails, or a report that cannot be read, ends the
@@ -27,12 +32,17 @@
 
 set -uo pipefail
 
-if [ $# -ne 2 ]; then
-    echo "usage: eco_rounds.sh ROUNDS THREADS" >&2
+if [ $# -ne 3 ]; then
+    echo "usage: eco_rounds.sh ROUNDS THREADS TARGET_PS" >&2
     exit 2
 fi
 rounds=$1
 threads=$2
+target=$3
+if ! [[ $target =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+    echo "eco_rounds.sh: TARGET_PS '$target' is not a number of ps" >&2
+    exit 2
+fi
 build=${BUILD_DIR:-build/mdu}
 reports=$build/reports
 logs=$build/logs
@@ -113,8 +123,8 @@ while [ "$round" -le "$rounds" ]; do
     best_round=$round
     best_score=$this_score
     best_db=$to
-    if awk -v s="$this_score" 'BEGIN { exit !(s >= 0) }'; then
-        echo "round $round meets setup and hold: rounds end" >> "$table"
+    if awk -v s="$this_score" -v t="$target" 'BEGIN { exit !(s >= t) }'; then
+        echo "round $round meets setup and hold by $target ps: rounds end" >> "$table"
         break
     fi
     from=$best_db

@@ -123,8 +123,10 @@ parasitics, run 019's record, section 2), hold mending, legalization, and a
 detailed route of the nets that changed. Cells on nets spanning over 40 um
 (80 um after the first round) keep their size, since a long net routed again
 can come back slower. A round is scored by the worst of setup at SS and hold
-at FF and SS on its own extraction; the rounds end at zero, at a round
-after the first that does not better the best, or after the fifth, and the
+at FF and SS on its own extraction; the rounds end at a score of 5 ps
+(`ECO_TARGET_PS`: sign-off read up to 4.5 ps below the stage's extraction
+in run 022), at a round after the first that does not better the best, or
+after the fifth, and the
 best database, the routed one included, is kept (`build/mdu/reports/eco_rounds.txt`). The SLVT
 report runs after it. In run 021 each round took about an hour, most of it
 the detailed route, whose first pass works over the whole die even for a
