@@ -49,8 +49,15 @@ proc set_hold_guard {guard_ps report} {
             lappend marked $net
         }
     }
-    # Clock nets carry no data slack and are never marked
-    set guarded [lsort -unique $marked]
+    # Clock nets carry no data slack and are never marked. The nets are
+    # ordered by name: the text of a timer handle is a memory address, and
+    # sorting by it changed the order of the scan branches, their names and
+    # every later stage from one run to the next (run 022's record).
+    set by_name [dict create]
+    foreach net $marked {
+        dict set by_name [get_full_name $net] $net
+    }
+    set guarded [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
     set branches [split_scan_loads $guarded]
     if {[llength $guarded]} {
         set_dont_touch $guarded
