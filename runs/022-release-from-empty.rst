@@ -145,3 +145,74 @@ balanced skew 52.9 ps at SS and 34.2 ps at FF, mean insertion 268.1 and
 163.1 ps. The views' comparison found no port over its budget, 674 port
 checks more than 5 ps apart from sign-off and 271 undecided. Power split:
 35.37 mW, macros 18.25 mW, 0.39 mW in the hold, port and scan buffers.
+
+4 Commit 4781a91 on run 022's routed database
+=============================================
+
+Commit 4781a91 lets round 2 of the ECO stage run when round 1 does not
+better the routed database, each round starting from the best database so
+far. A clean checkout of it with a copy of run 022's build folder (the
+final database, views and sign-off output left out) ran every stage of the
+release script with ``make``; the stages up to routing rebuilt nothing but
+their reports (their inputs' content was unchanged), and the ECO stage and
+everything after it ran again, from 23:46 to 01:53, beside the end of run
+022 for its first 30 minutes.
+
+====== ================ ================ ========== ========== ==========
+Round  From             To               Setup SS   Hold FF    Hold SS
+====== ================ ================ ========== ========== ==========
+0      --               ``5_route``      -3.1       +3.0       +5.5
+1      ``5_route``      ``5_3_eco_r1``   -3.4       +5.5       +5.9
+2      ``5_route``      ``5_3_eco_r2``   +6.9       +5.0       +5.8
+====== ================ ================ ========== ========== ==========
+
+Round 1 repeated run 022's to the figure. Round 2 (80 um guard, 4,909
+cells held) resized 31 cells (21 up, 10 to LVT) and reached +7.3 ps on the
+estimate; it met the stopping score of this commit (zero), and was kept.
+The ECO stage took 89 minutes. The finish stage's own view read +6.9 ps
+of setup at SS and -0.4 ps of hold at SS.
+
+The sign-off::
+
+    FAIL  drc          3 of 4 items passed
+        fail rule/V1.S.2: 1 of 'Min. corner-to-corner spacing between two V1 instances—both with a 5 nm M2 end-cap : 23nm' at (142.23, 24.47) in mdu; stock blocks have none
+    SIGNOFF FAIL mdu (not signed off): 26 passed; failed: drc; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+=================================== ==============================
+Sign-off figure (4781a91)           Value
+=================================== ==============================
+Setup at SS / TT / FF, ps           +6.9 / +174.8 / +251.7
+Worst setup path                    ``u_load_check0.search_match[28]`` to ``fwd0_data[49]``
+Hold at SS / TT / FF, ps            +5.1 / +9.3 / +4.9
+Clock-pin slew, worst, ps           44.8 (limit 60)
+Port-register skew, ps              52.9 (limit 62.5)
+Power at the workload (TT), mW      39.14
+IR drop, worse rail                 1.12%
+Placed cells, cell area             50,760, 7,893.2 um2
+Wire length, vias                   470,018 um, 658,962
+DRC                                 1 (V1.S.2), the marker of section 3
+=================================== ==============================
+
+Every group but DRC passed, slack, clocks and electrical among them. The
+marker is that of run 022's routed database: neither ECO round routed the
+nets it lies between. In the routed DEF the nearest V1 is the pin access
+of ``clknet_leaf_216_clk`` at (142.245, 24.489) um, a clock net, which no
+ECO round routes again; the second via of the pair was not found among the
+signal nets' wires there, and was not traced further. The cure is a
+scripted ECO step that takes sign-off's DRC markers, destroys the wires of
+the nets they touch and routes them again; it was not written in this
+session.
+
+5 Changes after this run
+========================
+
+- Commit 77b8550: the ECO rounds stop at a score of 5 ps rather than zero
+  (``ECO_TARGET_PS``), from section 3's 4.5 ps spread between the stage's
+  extraction and sign-off.
+- Commit 7c9e4b6: the hold guard orders its nets by name. Two clock tree
+  stages of that tree on run 022's placement, side by side, gave identical
+  reports, the hold guard's list included; their databases still differ in
+  one cell's orientation (``_59244_``, FN against N in the DEF), a source
+  of difference that was not found.
+
+Neither change has had a run through routing.

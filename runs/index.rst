@@ -44,6 +44,7 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 021a  ECO round 1, copy          sign-off    -4.0       -0.004     +4.8      0          0      --              --
 021   ECO rounds, sign-off      sign-off    +7.6       0          +5.6      0          0      50,758          7,894
 022   release from empty        sign-off    -7.6       -0.016     +2.9      0          1      50,716          7,888
+022b  4781a91 on 022's route    sign-off    +6.9       0          +4.9      0          1      50,760          7,893
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use

@@ -36,8 +36,13 @@ SIGNOFF FAIL** (`runs/022-release-from-empty.rst`): setup at SS -7.6 ps on
 only up to the clock tree stage's hold guard, so its route differed, and
 its ECO stage ended after a first round that gained nothing, before the
 wider size guard that closed run 021. Commit 4781a91 lets round 2 run in
-that case; its rebuild of the ECO stage onwards on run 022's routed
-database is recorded in the same file.
+that case; on a copy of run 022's build folder, where make rebuilt the ECO
+stage and all after it, its sign-off read SIGNOFF FAIL on that DRC marker
+alone, with setup +6.9 ps at SS and hold +4.9 ps at FF passing. The
+marker lies on wires that no ECO round routes again; a scripted ECO step
+on sign-off's DRC markers is the next change. Commits 77b8550 (the ECO
+rounds stop at 5 ps) and 7c9e4b6 (the hold guard orders its nets by name)
+follow from run 022 and have not been run through routing.
 
 ## Targets and results
 
@@ -108,7 +113,8 @@ Open or unmet:
 - a `make signoff` from an empty build folder that ends SIGNOFF PASS: run
   021 built d1bb180 from empty and passed at 0f7e504, which changes only the
   pending list and the records; run 022 built e4e693d from empty and
-  failed (setup -7.6 ps, one DRC marker);
+  failed (setup -7.6 ps, one DRC marker), and 4781a91 on its routed
+  database failed on the DRC marker alone;
 - a run of the flow repeats exactly only up to the clock tree stage's
   hold guard, which orders its nets by the timer's object handles (run
   022's record, section 1).
