@@ -216,3 +216,7 @@ session.
   of difference that was not found.
 
 Neither change has had a run through routing.
+
+The layout picture of section 4's final database (``make finish``'s
+``reports/final.png``, drawn by ``flow/layout_image.py``) is
+``022-layout.png``.
