@@ -11,7 +11,8 @@ times in the SoC.
 
 ![Routed layout before fill, run 021](runs/021-layout.png)
 
-**SIGNOFF PASS at commit 0f7e504, on run 021's database.** Run 021 built
+**SIGNOFF PASS at commit 0f7e504, on run 021's database; the current tree
+is not signed off (run 022, below).** Run 021 built
 commit d1bb180 from a clean checkout with an empty build folder, with every
 stage of `scripts/release_run.sh` and the ECO stage in rounds as the default
 (`runs/021-eco-rounds.rst`). Its ECO stage took setup at SS from -7.1 ps on
