@@ -8,7 +8,12 @@ THREADS    := 8
 
 # Detailed routing runs alone and takes most of the machine
 ROUTE_THREADS := 14
-ENTRIES    := 30
+# The entry count is set once, in the flow configuration; an ENTRIES given
+# on the command line that differs stops the flow there.
+ENTRIES    := $(shell sed -n 's/^set ::entries  *\([0-9][0-9]*\) *$$/\1/p' flow/config.tcl)
+ifeq ($(ENTRIES),)
+$(error flow/config.tcl sets no ::entries that the Makefile can read)
+endif
 FLOW_HOME  ?= /opt/orfs/flow
 
 export BUILD_DIR THREADS ENTRIES FLOW_HOME

@@ -16,7 +16,16 @@ proc setting_from_env {name default} {
 set ::design_name            mdu
 set ::build_dir              [setting_from_env BUILD_DIR build/mdu]
 set ::threads                [setting_from_env THREADS 8]
-set ::entries                [setting_from_env ENTRIES 32]
+# The block is frozen and laid out with 30 entries (block specification,
+# sections 1 and 7.1); the outline below was derived from that netlist. This
+# is the one place the value is set: the Makefile reads it from here, and an
+# ENTRIES in the environment that differs stops the flow.
+set ::entries                30
+if {[info exists ::env(ENTRIES)] && $::env(ENTRIES) ne ""
+    && $::env(ENTRIES) ne $::entries} {
+    error "ENTRIES=$::env(ENTRIES) in the environment, but the block is frozen\
+        and laid out with ENTRIES=$::entries (flow/config.tcl)"
+}
 set ::sdc_func               constraints/mdu_func.sdc
 set ::sdc_shift              constraints/mdu_shift.sdc
 set ::tech_vars              $::build_dir/tech/tech_vars.tcl
@@ -139,9 +148,9 @@ set ::corner_fast            FF
 set ::clock_wire_layer       M5
 
 # Leaf drivers: each clock gate is cloned, and the ungated registers get
-# buffers, for groups of at most 16 sinks within a 30 um half-perimeter.
-# An ICGx2 then drives about 8 fF of pins and 6 fF of wire, which keeps the
-# clock-pin slew well under 60 ps at TT (derived in the specification's
+# buffers, for groups of at most 16 sinks within a 40 um half-perimeter.
+# An ICGx4 then drives about 8 fF of pins and 12 fF of wire, which keeps the
+# clock-pin slew well under 60 ps at TT (derived in the block specification's
 # clocking section). Each SRAM pin, 25 fF, has a BUFx8 of its own.
 set ::clock_leaf_net         clk
 set ::clock_trunk_nets       {clk hclk}
