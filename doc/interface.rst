@@ -21,11 +21,9 @@ The one design parameter is given below.
 =========== ======= ======== ===================================================
 Parameter   Default Range    Meaning
 =========== ======= ======== ===================================================
-``ENTRIES`` 32      24 to 40 entries of the store address buffer, the store data
+``ENTRIES`` 30      24 to 40 entries of the store address buffer, the store data
                              buffer and the load queue
 =========== ======= ======== ===================================================
-
-Every number in this document that depends on ``ENTRIES`` is given for 32.
 
 2 Conventions
 =============
@@ -135,7 +133,9 @@ Output budget 560 ps. South edge.
 ---------------------------
 
 A dispatch group of up to two operations is looked up in the dependence
-predictor. Slot 0 is the older operation of the group.
+predictor. Slot 0 is the older operation of the group. A group may hold slot 1
+alone (``disp_valid`` 2'b10). The rules that name slot 0 and the bank conflict
+then do not apply.
 
 ====================== === ===== ===========================================
 Port                   Dir Width Meaning
@@ -172,7 +172,7 @@ Port                Dir Width Meaning                                          B
 ``drn_valid``       out 1     a committed store is offered                      625 ps      east
 ``drn_addr``        out 40    doubleword address                                625 ps      east
 ``drn_mask``        out 8     bytes written                                     625 ps      east
-``drn_data``        out 64    store data                                        625 ps      east
+``drn_data``        out 64    store data; bytes outside drn_mask are free       625 ps      east
 ``drn_ready``       in  1     the L1D write buffer takes the store              625 ps      east
 =================== === ===== ================================================ =========== ======
 
@@ -231,6 +231,8 @@ are then set as below.
 0            0            no older store overlaps the load
 ============ ============ ====================================================
 
+A load with a mask of zero gets neither flag.
+
 With ``hit`` the load takes ``fwd*_data``. With ``partial`` the core replays
 the load. With neither flag the load takes the cache's data. ``fwd*_data``
 holds each supplied byte whose store had its data in its lane, and zero in
@@ -269,9 +271,11 @@ order and holds ``ENTRIES`` of them.
 the buffer holds at most ``ENTRIES`` - 2 stores at the start of cycle *t*, so
 that the stores of cycles *t* and *t* + 1 both find an entry. A store counts
 until the end of its drain transfer, and an entry that a squash removed just
-after a new store was written counts until the head passes it. ``st_ready`` is
-low during a core reset and first rises in the third cycle in which ``rst_n``
-reads high.
+after a new store was written counts until the head passes it. Because
+``rst_n`` is registered once, ``st_ready`` keeps its earlier value in the first
+cycle in which ``rst_n`` reads low and in the next cycle. From the cycle after
+that it is low, and it first rises in the third cycle in which ``rst_n`` reads
+high.
 
 Store data arrives at ``sd_`` in program order, never before the store's
 address (the same cycle is allowed). It is written to the oldest store without
@@ -419,13 +423,14 @@ The violation table word of the load's PC gets the load and store PCs with a
 set. When neither has a valid entry, both get a new set from a rolling 5-bit
 counter. When one has, the other joins its set. When both have, both take the
 smaller set number, and both entries are written as valid. The set counter
-clears on a core reset and advances once for each new set.
+clears on a core reset and advances once for each new set, so the first new
+set after a core reset is set 0.
 
 Training is a read-modify-write that uses bank cycles in which dispatch does not
 use the bank. It takes at least six cycles for one violation, or four when both
 PCs lie in one store-set word, and the store-set entries are written from four
-cycles after the flush. Violations wait in a queue of four, and one that finds
-the queue full is dropped and counted by event counter 7. While ``TRAIN_EN`` is
+cycles after the flush. The training queue holds four violations, the one being
+trained among them, and one that finds the queue full is dropped and counted by event counter 7. While ``TRAIN_EN`` is
 clear, new violations are ignored and not counted, and queued ones are still
 trained. Note that dispatch that uses a bank in every cycle holds training off
 for that bank, so the queue then fills and violations are dropped.
@@ -460,8 +465,10 @@ interrupts starts again after it. Periodic sweeps leave the violation table
 alone.
 
 After a core reset, a sweep clears both tables. It runs in the 256 cycles from
-the first cycle after the reset ends, and clears the violation table in the
-first 128 of them.
+the second cycle in which ``rst_n`` reads high, so the first lookup is made in
+the 258th, and clears the violation table in the first 128 of them. A sweep
+clears every store-set and last-store table entry written up to the end of its
+first cycle.
 
 9 Control port
 ==============
@@ -471,7 +478,7 @@ first 128 of them.
 
 The registers are listed below. Offsets are byte addresses on ``haddr``. Only
 word transfers are supported. A transfer of another size ends with an ERROR
-response. Unmapped addresses read as zero and ignore writes, with an OKAY
+response at every address. Unmapped addresses read as zero and ignore writes, with an OKAY
 response.
 
 ======= ================== ==== ============= ===================================================
@@ -483,22 +490,25 @@ Offset  Name               Type Reset         Contents
 0x008   ``STATUS``         RO   --            bit 0 core in reset, bit 1 configuration resend in
                                               progress
 0x00C   ``TABLE_INDEX``    RW   0x00000000    bits 8:0, violation table word (bits 1:0 bank)
-0x010   ``TABLE_DATA_LO``  RO   --            bits 31:0 of the word at ``TABLE_INDEX``, read
-                                              from the core side; bits 63:32 are latched
+0x010   ``TABLE_DATA_LO``  RO   --            bits 31:0 of the word at ``TABLE_INDEX`` as the
+                                              transfers before the read left it, read from
+                                              the core side; bits 63:32 are latched
 0x014   ``TABLE_DATA_HI``  RO   0x00000000    bits 63:32 latched by the last ``TABLE_DATA_LO``
-0x040   ``COUNT0``         RO   0x00000000    load results
-0x044   ``COUNT1``         RO   0x00000000    forwarding hits
-0x048   ``COUNT2``         RO   0x00000000    forwarding partials
+0x040   ``COUNT0``         RO   0x00000000    load results delivered with ``fwd*_valid`` high
+0x044   ``COUNT1``         RO   0x00000000    of those, results with hit
+0x048   ``COUNT2``         RO   0x00000000    of those, results with partial
 0x04C   ``COUNT3``         RO   0x00000000    flushes
 0x050   ``COUNT4``         RO   0x00000000    drains
-0x054   ``COUNT5``         RO   0x00000000    predicted waits
-0x058   ``COUNT6``         RO   0x00000000    slot-1 lookups lost to a bank conflict
+0x054   ``COUNT5``         RO   0x00000000    ``pred_wait`` bits set
+0x058   ``COUNT6``         RO   0x00000000    slot-1 lookups lost to a bank conflict, whatever
+                                              slot 1 holds
 0x05C   ``COUNT7``         RO   0x00000000    violations dropped by training
 ======= ================== ==== ============= ===================================================
 
 The counters are 32 bits wide, count in the ``clk`` domain while ``COUNT_EN`` is
-set, wrap at 2\ :sup:`32` and clear on a core reset. A read returns a snapshot
-taken during the read.
+set, wrap at 2\ :sup:`32` and clear on a core reset. ``COUNT0``, ``COUNT1``,
+``COUNT2`` and ``COUNT5`` can advance by two in one cycle. A read returns a
+snapshot taken during the read.
 
 9.2 Transfers
 -------------
@@ -509,7 +519,9 @@ read-only registers are ignored with an OKAY response, and unused bits read as
 zero. An ERROR response takes two cycles, the first with ``hreadyout`` low.
 
 ``STATUS``, ``TABLE_INDEX`` and ``TABLE_DATA_HI`` are read and written on the
-``hclk`` side with no wait state. Writes of ``CTRL`` and ``CLEAR_INTERVAL`` and
+``hclk`` side with no wait state. Every transfer that is not one of the
+core-side transfers below, writes of read-only registers and transfers to
+unmapped addresses included, ends with no wait state. Writes of ``CTRL`` and ``CLEAR_INTERVAL`` and
 reads of ``TABLE_DATA_LO`` and the counters are core-side transfers. They hold
 ``hreadyout`` low until the core side has answered through a request and
 acknowledge handshake with two-stage synchronizers. An isolated core-side
@@ -536,7 +548,8 @@ then withdraws its request and resends. A transfer that the core side
 answered before such a short reset ends with OKAY and that answer: a read
 returns its snapshot from before the reset, and a write's configuration,
 which the reset returned to its reset value, is sent again by the resend. ``STATUS`` bit 0 follows the core reset through the synchronizer,
-and bit 1 is set from a reset until the resend has been acknowledged.
+and bit 1 is set from a reset until the resend has been acknowledged. At the
+start of a reset bit 1 can rise one ``hclk`` cycle after bit 0.
 
 10 Clocks, resets and modes
 ===========================
@@ -554,13 +567,19 @@ stable under a synchronized request.
 Both resets are active low and synchronous to their own clock, and each is
 registered once on entry. A port accepts transfers from the second cycle in
 which its reset reads high, and the core and the fabric keep every valid input
-low until then. The reset of one domain alone acts as below.
+low until then. A reset that is low for one cycle of its clock acts in full.
+Because each reset is registered once, the outputs of its domain keep following
+the state before the reset in the first cycle in which the reset reads low and
+in the next cycle, so a drain transfer can still take place and ``hreadyout``
+can still be low then. From the cycle after that they show their reset values,
+with every valid output low, ``hreadyout`` high and ``hresp`` low. The reset of
+one domain alone acts as below.
 
 ================= ===================================================================
 Reset             Effect
 ================= ===================================================================
 ``rst_n`` alone   empties the store address buffer, store data buffer, load queue,
-                  every pipeline and the last-store table; holds ``st_ready`` low;
+                  every pipeline and the last-store table; holds ``st_ready`` low (section 5);
                   clears the event counters; returns the core-side configuration to
                   its reset values; after the reset, a 256-cycle sweep clears both
                   SRAM tables, with no prediction until it ends. On the ``hclk``
@@ -599,6 +618,10 @@ the ports. The rule on loads of the flushed range is kept by construction only.
   operation, including one that a commit in the same cycle commits.
 - A store commits no earlier than the cycle after its store check's cycle 3,
   and only after its data was at ``sd_``.
+- A load commits no earlier than the cycle after its result, and only with
+  hit or with neither flag.
+- A load from the main queue is issued no earlier than the cycle in which every
+  older store is at ``st_``.
 - A store reaches ``st_`` no earlier than the cycle after its prediction left
   ``pred_`` (cycle 4 of its dispatch lookup). For an age that a squash
   removed, that is the prediction of a dispatch after the squash.

@@ -192,10 +192,10 @@ in the next cycle.
 5.3 Credits
 -----------
 
-Credits return as follows in the model, and the specification must state the
-same timing:
+Credits return as follows in the model:
 
-* after a commit or squash at ``cmt_`` in cycle *c*, in cycle *c* + 2,
+* after a commit or squash at ``cmt_`` in cycle *c*, in cycle *c* + 2, one
+  cycle later than the interface specification allows (section 6),
 * after a flush in cycle *F*, in cycle *F* + 1, for every load of the range in
   the load queue, the load pipeline or at ``ld*_`` in cycle *F*,
 * after a ``partial`` result in cycle *t*, in cycle *t* + 1.
@@ -221,9 +221,6 @@ The model rests on these readings, which the specification should state:
   effect in the MDU, that is up to the end of cycle *c* + 1 for a commit at
   ``cmt_`` in cycle *c*. A committed flag is set only then, so an age compare
   in cycle *c* + 1 must still be valid.
-* A load of the main queue is issued no earlier than the cycle in which every
-  older store is at ``st_``. The store check never flushes it, so this is the
-  only thing that keeps it ordered.
 * A store may commit in the cycle after its data was at ``sd_``. The model does
   not try commit in the same cycle as the data.
 * The cache data of a load with neither flag includes every store drained
@@ -241,6 +238,10 @@ The model does not cover the items below.
 * More than one squash in a run, and a squash or a main-queue load together
   with partial byte cover.
 * A commit of several operations in one cycle.
+* Reuse of a credit returned by a commit or squash at ``cmt_`` in cycle *c*
+  from cycle *c* + 1, which the interface specification allows and the block
+  meets: the commit takes effect at the end of cycle *c* + 1, and a load issued
+  in cycle *c* + 1 is written into the freed entry at the same edge.
 * Age wrap is checked with 8 ages and a window of 2 only
   (``mutant_committed_by_age`` fails on it).
 * Resets, the dependence predictor and ``pred_wait``, training, the clear sweep
