@@ -14,6 +14,10 @@
 #       openroad -exit -no_init -threads 8 flow/drc_eco.tcl > build/mdu/logs/drc_eco.log 2>&1
 #   make signoff FINISH_FROM=5_4_drc_eco
 #
+# While the nets are routed again, the layer that a marker's rule names is
+# kept clear around its point (DRC_ECO_KEEPOUT_UM, default 0.03 um each
+# side), so that the net reaches its pins another way there.
+#
 # DRC_ECO_FROM (default 5_3_eco) and DRC_ECO_TO (default 5_4_drc_eco) name
 # the databases. A marker line of another form, a net that is not in the
 # database, a list that names no net, or a net left unrouted stops the
@@ -44,6 +48,7 @@ load_stage_database $::build_dir/$drc_from.odb
 set ::clock_tree_built 1
 read_sdc $::sdc_func
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 
 set_routing_layers \
     -signal $::min_route_layer-$::max_route_layer \
@@ -57,6 +62,7 @@ set_routing_layers \
 # "Corner Spacing/M2: net18458 at 121.383 52.857 um". A line of another
 # form, or a net that is not in the database, stops the stage.
 set named {}
+set keepouts {}
 set stream [open $markers]
 while {[gets $stream line] >= 0} {
     if {[string trim $line] eq ""} {
@@ -76,6 +82,12 @@ while {[gets $stream line] >= 0} {
         puts "drc_eco.tcl: $rule at ($x, $y) um on [$net getName]"
         lappend named $net
     }
+    # A rule that names a routing layer ("Corner Spacing/M2") keeps that
+    # layer clear around the marker while the nets are routed again
+    set layer [$tech findLayer [lindex [split $rule /] end]]
+    if {$layer ne "NULL" && [$layer getType] eq "ROUTING"} {
+        lappend keepouts [list $layer $x $y]
+    }
 }
 close $stream
 set named [lsort -unique $named]
@@ -88,7 +100,25 @@ if {![llength $named]} {
 # ----------------------------------------------------------------------------
 
 # Each named net loses its wires and is routed again; every other net keeps
-# its detailed route
+# its detailed route. Routed again from the same guides, a net takes the
+# same shapes (run 024b), so each marker of a routing layer gets a square
+# obstruction on that layer, DRC_ECO_KEEPOUT_UM (default 0.03 um) from its
+# point on each side, for the reroute only: the net must reach its pins
+# another way there. The obstructions are removed before the database is
+# written.
+set keepout_um [setting_from_env DRC_ECO_KEEPOUT_UM 0.03]
+set dbu [$block getDbUnitsPerMicron]
+set half [expr {round($keepout_um * $dbu)}]
+set obstructions {}
+foreach keepout $keepouts {
+    lassign $keepout layer x y
+    set cx [expr {round($x * $dbu)}]
+    set cy [expr {round($y * $dbu)}]
+    lappend obstructions [odb::dbObstruction_create $block $layer \
+        [expr {$cx - $half}] [expr {$cy - $half}] [expr {$cx + $half}] [expr {$cy + $half}]]
+    puts "drc_eco.tcl: [$layer getName] kept clear within $keepout_um um of ($x, $y) during the reroute"
+}
+
 global_route -start_incremental
 foreach net $named {
     set wire [$net getWire]
@@ -104,10 +134,14 @@ set violations [drt::detailed_route_num_drvs]
 if {![design_is_routed]} {
     error "drc_eco.tcl: some nets are left unrouted"
 }
+foreach obstruction $obstructions {
+    odb::dbObstruction_destroy $obstruction
+}
 
 set summary [open $reports_dir/drc_eco.txt w]
 puts $summary [format "%-28s %12d" nets_rerouted [llength $named]]
 puts $summary [format "%-28s %12d" router_violations $violations]
+puts $summary [format "%-28s %12d" keepouts [llength $obstructions]]
 foreach net $named {
     puts $summary [format "%-28s %12s" rerouted_net [$net getName]]
 }
