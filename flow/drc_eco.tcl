@@ -100,8 +100,9 @@ if {![llength $named]} {
 # ----------------------------------------------------------------------------
 
 # Each named net loses its wires and is routed again; every other net keeps
-# its detailed route. Routed again from the same guides, a net takes the
-# same shapes (run 024b), so each marker of a routing layer gets a square
+# its detailed route. Routed again from its guides alone, a net came back
+# with nearly the same shapes and the same marker (run 024b, try 1), so each
+# marker of a routing layer gets a square
 # obstruction on that layer, DRC_ECO_KEEPOUT_UM (default 0.03 um) from its
 # point on each side, for the reroute only: the net must reach its pins
 # another way there. The obstructions are removed before the database is
