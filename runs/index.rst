@@ -45,6 +45,8 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 021   ECO rounds, sign-off      sign-off    +7.6       0          +5.6      0          0      50,758          7,894
 022   release from empty        sign-off    -7.6       -0.016     +2.9      0          1      50,716          7,888
 022b  4781a91 on 022's route    sign-off    +6.9       0          +4.9      0          1      50,760          7,893
+024   release from empty        sign-off    +1.2       0          +5.7      0          0      50,737          7,891
+024b  024 after DRC ECO         sign-off    +1.1       0          +5.5      0          0      50,737          7,891
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use
@@ -52,3 +54,5 @@ placement parasitics and ideal clocks, and their hold column is at SS. Clock tre
 route figures use placement or global-route parasitics and the built clock
 tree, with hold at FF. Cell
 counts leave out taps and macros, and the area is that of the standard cells.
+Run 024's DRC column is the deck's; its one marker is sign-off's routing
+check (Corner Spacing on M2), which run 024b's reroute cleared.

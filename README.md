@@ -9,75 +9,64 @@ on ASAP7 with RVT and LVT cells only, at an 800 MHz core clock, with about
 50,000 placed cells and 8 SRAM macros, and is hardened once and placed eight
 times in the SoC.
 
-![Routed layout before fill, run 021](runs/021-layout.png)
+![Routed layout before fill, run 024 with its DRC ECO](runs/024-layout.png)
 
-**SIGNOFF PASS at commit 0f7e504, on run 021's database; the current tree
-is not signed off (run 022, below).** Run 021 built
-commit d1bb180 from a clean checkout with an empty build folder, with every
-stage of `scripts/release_run.sh` and the ECO stage in rounds as the default
-(`runs/021-eco-rounds.rst`). Its ECO stage took setup at SS from -7.1 ps on
-the routed database to +9.2 ps in two rounds. Its own sign-off, at
-d1bb180, read SIGNOFF FAIL on one item alone: the pending row for setup
-slack, under which nothing failed any more. Commit 0f7e504 removed that row
-and changes no input of the flow; `make signoff` of 0f7e504 on a copy of
-run 021's build folder, where make rebuilt nothing, read SIGNOFF PASS with
-the scan shift simulation, the reset X-check, the floorplan check and the
-SLVT reports passing. Commit aa2b4ed, which adds run 021's records and
-its `runs/signoff.csv`, read SIGNOFF PASS the same way, with 28 groups
-passed, the record group's comparison among them. A `make signoff` of
-either commit from an empty build folder has not been run. The load queue's position stays on the pending
-list of the project's floorplan check. Release 1.0 (run 017, tag `v1.0`)
-remains the last tagged release. `signoff run --release` of aa2b4ed on
-run 021's database read SIGNOFF PASS as well (`runs/021-eco-rounds.rst`,
-section 3).
-
-**Run 022, a clean build of e4e693d from an empty build folder, read
-SIGNOFF FAIL** (`runs/022-release-from-empty.rst`): setup at SS -7.6 ps on
-6 endpoints and one DRC marker (V1.S.2). The flow repeats run 021 exactly
-only up to the clock tree stage's hold guard, so its route differed, and
-its ECO stage ended after a first round that gained nothing, before the
-wider size guard that closed run 021. Commit 4781a91 lets round 2 run in
-that case; on a copy of run 022's build folder, where make rebuilt the ECO
-stage and all after it, its sign-off read SIGNOFF FAIL on that DRC marker
-alone, with setup +6.9 ps at SS and hold +4.9 ps at FF passing. The
-marker lies on wires that no ECO round routes again; a scripted ECO step
-on sign-off's DRC markers is the next change. Commits 77b8550 (the ECO
-rounds stop at 5 ps) and 7c9e4b6 (the hold guard orders its nets by name)
-follow from run 022 and have not been run through routing.
+**SIGNOFF PASS at commit 1149f3f, on run 024's build after a scripted
+metal-only ECO (run 024b); a `make signoff` of the tree from an empty build
+folder ends SIGNOFF FAIL on one routing marker (run 024).** Run 024 built
+commit 5ee2adf from a clean checkout with an empty build folder through
+`make signoff` (`runs/024-release-from-empty.rst`): every group passed but
+routing, which found one corner-spacing marker on M2 of one scan-enable
+net, where the flow's detailed router had reported no violation; setup
+read +1.2 ps at SS and hold +5.7 ps at FF. The ECO `flow/drc_eco.tcl`,
+which stays outside the flow's stages and CI, reroutes the nets that
+sign-off's routing markers name on the ECO stage's database, with the
+marker's layer kept clear around its point. Run by hand at commit 1149f3f
+on a copy of run 024's build folder, with the commands at the head of the
+script, and followed by `make signoff FINISH_FROM=5_4_drc_eco`, it gave
+SIGNOFF PASS, with 27 groups passed (setup +1.1 ps at SS, hold +5.5 ps at
+FF) and the project's own checks passing; `signoff run --release` of that
+tree with its recorded figures (`runs/signoff.csv`) read SIGNOFF PASS with
+28 groups passed, the record comparison among them.
+Release 1.0 (run 017, tag `v1.0`) remains the last tagged release.
 
 ## Targets and results
 
 Each figure names the run that made it. Runs are recorded in `runs/`.
-Sign-off figures of run 021 are those of its database at commit 0f7e504.
+Run 024 is the build of commit 5ee2adf from empty; run 024b is the same
+build after `flow/drc_eco.tcl` at commit a53f778 rerouted the net of its
+one routing marker, with finish, views and sign-off run again.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS after the clock tree | 0 ps | -20.9 ps (TNS -0.13 ns) | 021 |
-| Core clock, setup at SS after global route | 0 ps | -2.6 ps (TNS -0.006 ns) | 021 |
-| Routing overflow at global route | none | none | 021 |
-| Detailed-route violations | none | none, in 60 minutes | 021 |
-| Core clock, setup at SS, ECO stage (own extraction) | 0 ps | -7.1 ps routed, -4.3 ps after round 1, +9.2 ps after round 2 | 021 |
-| Core clock, setup at SS, sign-off | 0 ps | pass, +7.6 ps (+168.8 ps at TT, +245.2 ps at FF) | 021 |
-| Hold at SS, TT and FF, sign-off | 0 ps | pass, +5.6 ps at FF, +8.4 ps at TT, +6.4 ps at SS | 021 |
-| Clock-pin slew at TT, sign-off | 60 ps | pass, 45.6 ps worst | 021 |
-| Port-register skew, sign-off | 62.5 ps at SS | pass, 53.0 ps worst | 021 |
-| `clk` skew over the balanced sinks (specification, section 6.4) | 50 ps at SS, 35 ps at FF | 53.4 ps and 34.4 ps after finish (own clock report), SS over by 3.4 ps | 021 |
-| `clk` mean insertion delay | 300 ps at SS, 180 ps at FF | 268.2 ps and 163.2 ps | 021 |
-| Slew and capacitance at SS, TT and FF, sign-off | 320 ps | pass, no pin over | 021 |
-| A buffer at each port, sign-off | every port that switches | pass, inputs and outputs | 021 |
-| DRC, LVS, routing, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass | 021 |
-| Power at the workload (TT) | reported | 39.13 mW at sign-off, 22.0 mW of it in the macros (design review R10: about 22 mW) | 021 |
-| Placed cells | about 50,000 | 44,752 at placement, 50,758 after the ECO stage (ENTRIES = 30) | 021 |
-| Outline | 189.648 x 118.530 um, 22,470 to 22,490 um2 | 189.648 x 118.530 um, 22,479 um2 | 021 |
-| Utilization at floorplan | 46% | 45.91% | 021 |
-| Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 021 |
-| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing, the ECO stage and finish | 021 |
-| Load results per cycle | 2.0 | 2.000000 | bench workload |
-| Drains per cycle | 1.0 | 1.000000 | bench workload |
-| Coverage, lines and branches | 90% | 100% and 100% | 021 |
-| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 (96.7%), control mutants 100% | 021 |
-| Static IR drop | 3% per rail | pass, 1.12% on the worse rail | 021 |
-| CI time (`.ci/run`, clean checkout) | under 20 minutes | 18.6 minutes at d1bb180, beside a route at 14 threads | 021 record |
+| Core clock, setup at SS after the clock tree | 0 ps | -20.9 ps (TNS -0.13 ns) | 024 |
+| Core clock, setup at SS after global route | 0 ps | -10.2 ps (TNS -0.054 ns) | 024 |
+| Routing overflow at global route | none | none | 024 |
+| Detailed-route violations | none | none, in 22 minutes | 024 |
+| Core clock, setup at SS, ECO stage (own extraction) | 0 ps | -6.2 ps routed, -2.3 ps after round 1, +1.2 ps after round 2 | 024 |
+| Core clock, setup at SS, sign-off | 0 ps | pass, +1.2 ps (+165.5 ps at TT, +247.2 ps at FF) | 024 |
+| Hold at SS, TT and FF, sign-off | 0 ps | pass, +5.7 ps at FF, +9.8 ps at TT, +8.8 ps at SS | 024 |
+| Clock-pin slew at TT, sign-off | 60 ps | pass, 45.9 ps worst | 024 |
+| Port-register skew, sign-off | 62.5 ps at SS | pass, 52.9 ps worst | 024 |
+| `clk` skew over the balanced sinks (specification, section 6.4) | 50 ps at SS, 35 ps at FF | 51.7 ps and 33.5 ps after finish (own clock report), SS over by 1.7 ps | 024 |
+| `clk` mean insertion delay | 300 ps at SS, 180 ps at FF | 268.2 ps and 163.2 ps | 024 |
+| Slew and capacitance at SS, TT and FF, sign-off | 320 ps | pass, no pin over | 024 |
+| A buffer at each port, sign-off | every port that switches | pass, inputs and outputs | 024 |
+| Routing, sign-off | no marker, open or short | fail, 1 marker (Corner Spacing on M2, one net) | 024 |
+| Routing, sign-off, after the DRC ECO at 1149f3f | no marker, open or short | pass, 0 markers (setup +1.1 ps at SS, hold +5.5 ps at FF) | 024b |
+| DRC, LVS, grid, placement, equivalence, gate simulation, crossings, sign-off | pass | pass (DRC deck on 46 of 228 windows) | 024 |
+| Power at the workload (TT) | reported | 39.12 mW at sign-off, 22.0 mW of it in the macros (design review R10: about 22 mW) | 024 |
+| Placed cells | about 50,000 | 44,752 at placement, 50,737 after the ECO stage (ENTRIES = 30) | 024 |
+| Outline | 189.648 x 118.530 um, 22,470 to 22,490 um2 | 189.648 x 118.530 um, 22,479 um2 | 024 |
+| Utilization at floorplan | 46% | 45.91% | 024 |
+| Keep-out, pin sides, macro orientation, scan chains | as planned | all met but the load queue's position | 024 |
+| SLVT instances | 0 in every netlist and the GDS | 0 after synthesis, the clock tree, routing, the ECO stage and finish | 024 |
+| Load results per cycle | 2.0 | 2.000000 | bench workload, 024 |
+| Drains per cycle | 1.0 | 1.000000 | bench workload, 024 |
+| Coverage, lines and branches | 90% | 100% and 100% | 024 |
+| Mutants caught | 85% of 30, 70% of 20 | 29 of 30 (96.7%), control mutants 100% | 024 |
+| Static IR drop | 3% per rail | pass, 1.12% on the worse rail | 024 |
+| CI time (`.ci/run`, clean checkout) | under 20 minutes | 8.8 minutes at a53f778, beside run 024's clock tree stage | 024 record |
 
 The one surviving mutant (`rtl/mdu_load_queue.sv:163`, the `take1` select)
 changes no output of the block, by the argument in row R23 of the design
@@ -93,32 +82,38 @@ bad-input runs, the constraints of both modes, synthesis, floorplan, power
 grid, scan, placement with a buffer at every port, the leaf-driver clock
 tree with its branch balance and sink-slew sweep (specification, section
 6.4), routing, the ECO stage in rounds, GDS, the hand-off views, and every
-sign-off check (SIGNOFF PASS, run 021 at commit 0f7e504). Setup at SS
-closed after these attempts: the leaf-driver clock tree
-with useful skew (runs 012 to 014, -15.3 ps), ECO sizing after routing (run
-016, -24.0 ps after its route), hold mending by path at global route (run
-017, -25.4 ps), the branch balance with a second setup repair at global
-route (run 018, -5.1 ps), the guarded ECO stage (run 019's routed database,
--17.5 to -5.25 ps on sign-off-like STA), and the ECO stage in rounds (run
-021: -4.0 ps at sign-off after round 1, +7.6 ps after round 2).
+sign-off group of run 024 but routing, and every group of run 024b
+(SIGNOFF PASS at 1149f3f). Setup at SS closed after these
+attempts: the leaf-driver clock tree with useful skew (runs 012 to 014,
+-15.3 ps), ECO sizing after routing (run 016, -24.0 ps after its route),
+hold mending by path at global route (run 017, -25.4 ps), the branch
+balance with a second setup repair at global route (run 018, -5.1 ps), the
+guarded ECO stage (run 019's routed database, -17.5 to -5.25 ps on
+sign-off-like STA), and the ECO stage in rounds (run 021: +7.6 ps at
+sign-off; run 024: +1.2 ps). Run 024 and run 023 before it, the same
+commit on two machines, gave the same sign-off figures and marker, so the
+flow repeats exactly at its pinned thread counts.
 
 Open or unmet:
 
+- a `make signoff` of the committed tree from an empty build folder that
+  ends SIGNOFF PASS: run 024 (commit 5ee2adf) failed on one sign-off
+  routing marker, Corner Spacing on M2 of `net18458` at (121.383, 52.857)
+  um, which the detailed router did not report. The ECO
+  `flow/drc_eco.tcl` at 1149f3f cleared it by hand on a copy of that
+  build (run 024b, SIGNOFF PASS); a first try at a53f778, which rerouted
+  the net without keeping the layer clear, gave the same marker. The flow
+  does not yet avoid the marker, and the step is not part of it;
 - the load queue's position, in the middle band rather than against the
   south edge, on the pending list of the project's floorplan check (runs
-  005 and 018; run 021 reads its registers at 0.38, 0.48 of the core);
-- the `clk` skew over the balanced sinks at SS, 53.4 ps after finish
-  against the specification's aim of 50 ps (section 6.4), from 44.5 ps at
-  global route; routing the clock is not in the balance's view. It is not
-  a sign-off limit, and it is not on the pending list;
-- a `make signoff` from an empty build folder that ends SIGNOFF PASS: run
-  021 built d1bb180 from empty and passed at 0f7e504, which changes only the
-  pending list and the records; run 022 built e4e693d from empty and
-  failed (setup -7.6 ps, one DRC marker), and 4781a91 on its routed
-  database failed on the DRC marker alone;
-- a run of the flow repeats exactly only up to the clock tree stage's
-  hold guard, which orders its nets by the timer's object handles (run
-  022's record, section 1).
+  005 and 018; run 024 reads its registers at 0.38, 0.48 of the core);
+- the `clk` skew over the balanced sinks at SS, 51.7 ps after finish
+  against the specification's aim of 50 ps (section 6.4); routing the clock
+  is not in the balance's view. It is not a sign-off limit, and it is not
+  on the pending list;
+- the ECO stage stopped at +1.2 ps on its own extraction, short of its
+  5 ps score, because round 3 did not better round 2; sign-off read the
+  same +1.2 ps, so the block closes setup with 1.2 ps to spare.
 
 The ECO stage (`make eco`) is the default of `make finish`, `make signoff`
 and `make views` (`ECO=1`). It extracts the routed database in an OpenROAD
@@ -135,9 +130,9 @@ at FF and SS on its own extraction; the rounds end at a score of 5 ps
 in run 022), at a round after the first that does not better the best, or
 after the fifth, and the
 best database, the routed one included, is kept (`build/mdu/reports/eco_rounds.txt`). The SLVT
-report runs after it. In run 021 each round took about an hour, most of it
-the detailed route, whose first pass works over the whole die even for a
-few hundred changed nets.
+report runs after it. In run 024 the stage took 58 minutes for its
+extraction and three rounds, most of it in the detailed routes, whose first
+pass works over the whole die even for a few changed nets.
 
 The project's own checks stand in where the command measures nothing: the
 floorplan and scan check (`make check-floorplan`), the scan shift simulation
@@ -161,7 +156,7 @@ SIGNOFF OPEN, with 26 checks passed and setup slack open. The release is
 not signed off, and `signoff run --release` was not run, since the pending
 list is not empty.
 
-## Run 021
+## Earlier sign-offs
 
 Run 021 built commit d1bb180 from a clean checkout with an empty `build/`
 by `scripts/release_run.sh`, every stage included, in 6 h 31 min on 8
@@ -171,7 +166,10 @@ the cores during placement and the clock tree stage; its record is
 pending row for setup slack alone, under which nothing failed; at commit
 0f7e504, without that row, the same database read SIGNOFF PASS. Runs 018
 and 019 are recorded in `runs/018-clock-balance.rst` and
-`runs/019-eco-parasitics.rst`.
+`runs/019-eco-parasitics.rst`. Run 022 built e4e693d from empty and read
+SIGNOFF FAIL on setup (-7.6 ps) and one DRC marker
+(`runs/022-release-from-empty.rst`); the later commits 4781a91, 77b8550
+and 7c9e4b6 that followed from it are in the tree that run 024 built.
 
 ## RTL freeze
 
@@ -196,6 +194,7 @@ in `$FLOW_HOME/platforms/asap7`. `make model` also needs the Debian package
 | `make ci` | the test command: function checks through sign-off, the flow through placement, early sign-off, the floorplan check, the scan and reset simulations and the project's own checks, in three lanes side by side; ends with `N passed, N failed` |
 | `make synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow by stage, each with a checkpoint in `build/mdu/` |
 | `make signoff` | the whole flow, `signoff run signoff/mdu.toml`, and the project's own checks on the final database |
+| `flow/drc_eco.tcl` | by hand, outside the stages and CI: reroutes the nets of sign-off's routing markers on the ECO stage's database (commands at the head of the script) |
 | `scripts/release_run.sh COMMIT FOLDER` | a clean checkout of the commit built and signed off in an empty folder, with each stage's wall time |
 | `make model` | the Murphi model of the pipeline (outside CI) |
 | `make test` | the project's own checks on their bad inputs, and the bench's bad-input runs (`make test-bench-rules`) |
