@@ -208,6 +208,11 @@ took 562 s and read::
     PASS  record       23 of 23 items passed, 0 s
     SIGNOFF PASS mdu: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
+``make signoff FINISH_FROM=5_4_drc_eco`` of commit 1901336, which adds
+this record, the README and ``runs/signoff.csv``, on the same build folder
+rebuilt nothing, took 571 s and read ``SIGNOFF PASS mdu: 28 passed``, the
+record comparison among them, with the project's own checks passing.
+
 The reroute is a step by hand on the routed database, outside the flow's
 stages and CI: ``make signoff`` of this tree from an empty build folder
 still ends on run 024's marker, and run 024b is not a build from empty.

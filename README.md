@@ -27,7 +27,10 @@ script, and followed by `make signoff FINISH_FROM=5_4_drc_eco`, it gave
 SIGNOFF PASS, with 27 groups passed (setup +1.1 ps at SS, hold +5.5 ps at
 FF) and the project's own checks passing; `signoff run --release` of that
 tree with its recorded figures (`runs/signoff.csv`) read SIGNOFF PASS with
-28 groups passed, the record comparison among them.
+28 groups passed, the record comparison among them. `make signoff
+FINISH_FROM=5_4_drc_eco` of commit 1901336, which adds run 024's records,
+on the same build folder, where make rebuilt nothing, read SIGNOFF PASS
+with 28 groups passed and the project's own checks passing.
 Release 1.0 (run 017, tag `v1.0`) remains the last tagged release.
 
 ## Targets and results
