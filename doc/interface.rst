@@ -272,10 +272,10 @@ the buffer holds at most ``ENTRIES`` - 2 stores at the start of cycle *t*, so
 that the stores of cycles *t* and *t* + 1 both find an entry. A store counts
 until the end of its drain transfer, and an entry that a squash removed just
 after a new store was written counts until the head passes it. Because
-``rst_n`` is registered once, ``st_ready`` keeps its earlier value in the first
-cycle in which ``rst_n`` reads low and in the next cycle. From the cycle after
-that it is low, and it first rises in the third cycle in which ``rst_n`` reads
-high.
+``rst_n`` is registered once, ``st_ready`` still follows the rule above in the
+first cycle in which ``rst_n`` reads low and in the next cycle. From the cycle
+after that it is low, and it first rises in the third cycle in which ``rst_n``
+reads high.
 
 Store data arrives at ``sd_`` in program order, never before the store's
 address (the same cycle is allowed). It is written to the oldest store without
