@@ -312,6 +312,16 @@ set ::eco_scan_enable_buffer BUFx4_ASAP7_75t_R
 # Rounds of hold mending, each over every failing endpoint
 set ::eco_hold_rounds        3
 
+# Capture skew (eco_skew.tcl): a register under the setup margin above
+# takes its clock from a buffer of its own when its outputs have this much
+# setup slack at SS and its D and SI pins this much hold slack. The buffer
+# is the clock tree stage's skew_delay_cell, about 30 ps at SS, so the
+# launch bound keeps 20 ps past its delay and the hold bound about twice
+# its delay at FF.
+set ::eco_skew_cell          $::skew_delay_cell
+set ::eco_skew_launch_ps     [setting_from_env ECO_SKEW_LAUNCH_PS 50]
+set ::eco_skew_hold_ps       [setting_from_env ECO_SKEW_HOLD_PS 30]
+
 # ----------------------------------------------------------------------------
 # Finish
 # ----------------------------------------------------------------------------

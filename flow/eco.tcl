@@ -312,6 +312,15 @@ repair_design -slew_margin $::eco_slew_margin_pct -cap_margin $::eco_cap_margin_
 
 estimate_reconnected_nets $block $connections_before "the slew repair"
 
+# Registers that miss setup and can take a later clock get one before the
+# sizing (eco_skew.tcl): sizing alone ended run 024's rounds at +1.2 ps on
+# the stage's extraction, short of its score, while the registers of the
+# worst paths had tens of ps of setup slack on their own outputs
+source flow/eco_skew.tcl
+set skew_buffers [eco_skew_captures $::eco_setup_margin_ps $::eco_skew_launch_ps $::eco_skew_hold_ps \
+    $::eco_skew_cell $reports_dir/eco_skew$eco_tag.txt]
+estimate_reconnected_nets $block $connections_before "the capture skew"
+
 # Setup is repaired by sizing alone. With buffering and gate cloning as
 # well, run 014's stage read -42.2 ps after its route, from -15.3 ps before
 # it, since every new cell moved its neighbours. A pin swap moves a net onto

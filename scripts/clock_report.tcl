@@ -171,6 +171,17 @@ foreach pattern [concat [dict keys $::skew_advance] $::skew_delay] {
         }
     }
 }
+# and those below a buffer of the ECO stage's capture skew (eco_skew.tcl)
+foreach pin [get_pins -quiet -hierarchical */CLK] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match clkbuf_eco_skew* [[$driver getInst] getName]]} {
+        dict set skewed [get_full_name $pin] 1
+    }
+}
 
 foreach clock $clocks {
     set sinks [dict get $networks $clock sinks]
