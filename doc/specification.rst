@@ -482,6 +482,18 @@ they capture the load checks' cycle-2 forward select and their outputs have
 over 360 ps to their budgets, which keeps them well inside the 62.5 ps
 port-register skew.
 
+The ECO stage adds capture skew on the routed database, in each of its
+rounds, ahead of its setup sizing. A register whose D pin is under the
+stage's 10 ps setup margin at SS takes its clock from a buffer of its own
+(BUFx4, about 30 ps at SS) below its leaf, where its outputs have at least
+50 ps of setup slack at SS, its D and SI pins at least 30 ps of hold slack
+at every corner, and no port path reaches it, so that the port-register
+skew is untouched. Clock gates and SRAM pins are left, since a later
+register clock does not serve them. Each round lists every register that it
+considered, with its slacks and why it was chosen or left, in
+``reports/eco_skew_r1.txt`` and so on. The sinks below these buffers are
+counted with the useful-skew registers, not with the balanced sinks.
+
 7 Floorplan
 ===========
 

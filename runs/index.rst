@@ -47,6 +47,8 @@ Run   Purpose                   Stage       WNS (ps)   TNS (ns)   Hold (ps) Over
 022b  4781a91 on 022's route    sign-off    +6.9       0          +4.9      0          1      50,760          7,893
 024   release from empty        sign-off    +1.2       0          +5.7      0          0      50,737          7,891
 024b  024 after DRC ECO         sign-off    +1.1       0          +5.5      0          0      50,737          7,891
+025   f85855b from empty        route       -10.2      -0.054     +14.1     0          --     --              --
+025b  capture skew on 025       sign-off    +1.2       0          +5.9      0          0      --              --
 ===== ========================= =========== ========== ========== ========= ========== ====== =============== ===========
 
 Synthesis figures have ideal clocks and no wires. Placement figures use
@@ -55,4 +57,6 @@ route figures use placement or global-route parasitics and the built clock
 tree, with hold at FF. Cell
 counts leave out taps and macros, and the area is that of the standard cells.
 Run 024's DRC column is the deck's; its one marker is sign-off's routing
-check (Corner Spacing on M2), which run 024b's reroute cleared.
+check (Corner Spacing on M2), which run 024b's reroute cleared. Run 025's
+row is at global route (its hold column at FF), the run stopped before its
+ECO stage; run 025b's routing marker is run 024's, not cleared.

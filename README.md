@@ -31,6 +31,18 @@ tree with its recorded figures (`runs/signoff.csv`) read SIGNOFF PASS with
 FINISH_FROM=5_4_drc_eco` of commit 1901336, which adds run 024's records,
 on the same build folder, where make rebuilt nothing, read SIGNOFF PASS
 with 28 groups passed and the project's own checks passing.
+A `make signoff` of commit f85855b from a clean checkout on two other
+machines read SIGNOFF FAIL on setup at SS alone, -1.9 ps at
+`u_load_queue.oldest_entry[1]` (1 of 16,588 endpoints), where this
+machine's build of the same commit (run 025) repeated run 024 through
+detailed routing. The ECO stage now gives such registers a later clock
+when their outputs and data inputs have slack to spare (capture skew,
+below). Run 025b ran the ECO stage and the later stages of commit 849fc2b
+on run 025's routed database: it chose `oldest_entry[1]` alone, and
+sign-off read setup +1.2 ps at SS, hold +5.9 ps at FF and run 024's
+routing marker again, so SIGNOFF FAIL on routing
+(`runs/025-capture-skew.rst`). Whether the change clears the other
+machines' miss was not measured.
 Release 1.0 (run 017, tag `v1.0`) remains the last tagged release.
 
 ## Targets and results
@@ -94,10 +106,23 @@ balance with a second setup repair at global route (run 018, -5.1 ps), the
 guarded ECO stage (run 019's routed database, -17.5 to -5.25 ps on
 sign-off-like STA), and the ECO stage in rounds (run 021: +7.6 ps at
 sign-off; run 024: +1.2 ps). Run 024 and run 023 before it, the same
-commit on two machines, gave the same sign-off figures and marker, so the
-flow repeats exactly at its pinned thread counts.
+commit on two machines, gave the same sign-off figures and marker, and run
+025 repeated run 024 through detailed routing, so the flow repeats exactly
+at its pinned thread counts on the machines of runs 023 to 025; a build of
+f85855b on two other machines read another worst path (-1.9 ps at
+`oldest_entry[1]`, +9.1 ps on run 025's routed database), and why the
+flow does not repeat there was not found.
 
 Open or unmet:
+
+- setup at SS on the two other machines that built f85855b: -1.9 ps at
+  `u_load_queue.oldest_entry[1]`. The ECO stage's capture skew (849fc2b)
+  chose that register in run 025b, where it had not missed; whether it
+  closes the miss there was not measured, and the register is chosen only
+  if its outputs keep 50 ps of setup slack and its D and SI pins 30 ps of
+  hold slack there. Sign-off setup on this machine stays +1.2 ps (run
+  025b), held by clock-gate enables of the load queue and by port
+  registers, which the capture skew leaves;
 
 - a `make signoff` of the committed tree from an empty build folder that
   ends SIGNOFF PASS: run 024 (commit 5ee2adf) failed on one sign-off
@@ -122,7 +147,11 @@ The ECO stage (`make eco`) is the default of `make finish`, `make signoff`
 and `make views` (`ECO=1`). It extracts the routed database in an OpenROAD
 process of its own, then runs in rounds (`scripts/eco_rounds.sh`, at most
 5), each in a process of its own on the best routed database so far and
-its parasitics: clock-pin slew and scan-enable nets, slew at 5% margins, setup
+its parasitics: clock-pin slew and scan-enable nets, slew at 5% margins,
+capture skew (`flow/eco_skew.tcl`: a register under the 10 ps setup margin
+whose outputs and data inputs have slack to spare, and that no port path
+reaches, takes its clock from a BUFx4 of its own; the specification's
+clocking section gives the bounds), setup
 by sizing alone (pin swaps leave the swapped nets without extracted
 parasitics, run 019's record, section 2), hold mending, legalization, and a
 detailed route of the nets that changed. Cells on nets spanning over 40 um
